@@ -1,0 +1,390 @@
+Szeged-MLSE specification
+=========================
+
+Szeged-MLSE is the maximum-likelihood sequence estimator of one 200G PAM4
+lane. Every clock cycle it accepts a block of 96 equalized symbols, runs a
+four-state Viterbi search over the block and returns 96 hard decisions, with a
+fixed latency of 19 cycles. It runs in ASAP7 at 1.125 GHz (889 ps), which gives
+108 GBd against the 106.25 GBd line. The idle cycles that this leaves carry
+configuration packets that write the 16 branch target levels.
+
+The search is cut into sixteen segments of six symbols. Each segment is reduced
+to a 4x4 min-plus matrix in its own tile (``mlse_tile``), and a binary tree of
+min-plus products, with one node in each tile, joins the sixteen matrices into
+one block matrix. The top (``mlse_top``) keeps the running state metrics,
+decides the states at the block boundaries and sends them back down the tree.
+Each tile then resolves its own six symbols. The method is that of the paper
+on parallel Viterbi decoding by matrix operations, sections 2.1 to 2.3 (the
+min-plus product, its associativity, and the tree that replaces the path
+memory).
+
+The ports, registers and the cycle-by-cycle behaviour seen at the ports are in
+the interface description (:doc:`interface`). The bit-exact reference is the
+Python model in ``model/``.
+
+Trellis
+-------
+
+The trellis models one postcursor, so the state is the previous symbol and a
+decision is the state itself. Symbol codes 0 to 3 stand for the levels -3, -1,
++1 and +3. The branch from state ``a`` to state ``b`` has the target level
+``t[a][b]``, one of sixteen. Its metric is the squared error saturated to 5
+bits::
+
+    bm(y, a, b) = min((y - t[a][b])^2, 31)
+
+The received symbol ``y`` and the targets are 6-bit two's complement values
+(-32 to 31).
+
+Min-plus matrices
+~~~~~~~~~~~~~~~~~
+
+A matrix entry ``M[a][c]`` is the smallest path metric from state ``a`` before
+the first symbol of a span to state ``c`` after its last symbol. The product
+``C = A (x) B`` is::
+
+    C[a][c] = min over b of A[a][b] + B[b][c]
+
+and its argmin ``b`` is the state between the two spans. Of equal candidates
+the lower ``b`` wins.
+
+The spans are joined in a fixed order, because another order can resolve ties
+differently:
+
+=================  ===============================================
+Span               Product
+=================  ===============================================
+symbol pair        ``P = B0 (x) B1`` with ``Bi[a][b] = bm(yi, a, b)``
+segment of six     ``S = (P1 (x) P2) (x) P3``
+segment of eight   ``S = (P1 (x) P2) (x) (P3 (x) P4)``
+block              the tree below
+=================  ===============================================
+
+Number formats
+~~~~~~~~~~~~~~
+
+==================  =======  ==========================================
+Quantity            Bits     Format
+==================  =======  ==========================================
+symbol, target      6        two's complement
+branch metric       5        unsigned, saturated at 31
+pair matrix entry   6        unsigned, 0 to 62
+other matrix entry  7        modulo 128
+state metric        7        modulo 128
+state, decision     2        symbol code
+==================  =======  ==========================================
+
+Two candidates that one comparison meets differ by at most 62. A row of a
+matrix spreads by at most 31, because only the last branch differs between two
+entries of a row, and a column by at most 31 for the first branch. The
+difference of two 7-bit modulo values is therefore read as a signed 7-bit
+number, and its sign orders the two candidates exactly. Because every
+comparison is a true order, the argmin of a product does not depend on the
+shape of its comparator tree. The state metrics spread by at most 31 for the
+same reason.
+
+The min-plus identity ``I`` has 0 on its diagonal and 32 elsewhere. Against
+any matrix whose rows or columns spread by at most 31 the diagonal candidate
+wins by 1 to 63, so ``A (x) I = A``, ``I (x) A = A`` and the argmin of
+``A (x) I`` is the column index.
+
+Tree
+----
+
+Tiles are numbered 0 to 15 from west to east, and tile ``k`` owns symbols
+``6k`` to ``6k+5`` of the block. The node of tile ``k`` sits at level
+``l = 1 + tz(k+1)``, where ``tz`` counts trailing zero bits. It joins leaves
+``k - 2^(l-1) + 1`` to ``k`` (its west operand ``W``) with leaves ``k+1`` to
+``k + 2^(l-1)`` (its east operand ``E``). The node of tile 15 would be at
+level 5 and is not used.
+
+=====  ========================  ======================================
+Level  Tiles                     Operands
+=====  ========================  ======================================
+1      0, 2, 4, ..., 14          own segment matrix, leaf of tile k+1
+2      1, 5, 9, 13               level 1 results of tiles k-1 and k+1
+3      3, 11                     level 2 results of tiles k-2 and k+2
+4      7 (root)                  level 3 results of tiles 3 and 11
+=====  ========================  ======================================
+
+In the downward pass the node of tile ``k`` decides ``s_k``, the state after
+segment ``k``, as ``argmin_k[s_lo][s_hi]`` with ``lo = k - 2^(l-1)`` and
+``hi = k + 2^(l-1)``. The block's start state is ``s_-1`` and its end state
+``s_15``, both from the top. Every tile then resolves its own segment between
+``s_(k-1)`` and ``s_k``. For a segment of six with start ``a`` and end ``c``,
+with ``d_i`` the state after symbol ``i`` of the segment::
+
+    d5 = c
+    d3 = argmin_S[a][c]
+    d1 = argmin_P12[a][d3]
+    d0 = argmin_P1[a][d1]
+    d2 = argmin_P2[d1][d3]
+    d4 = argmin_P3[d3][c]
+
+For a segment of eight, ``d3 = argmin_S[a][c]``, ``d1 = argmin_P12[a][d3]``,
+``d5 = argmin_P34[d3][c]``, then the four pair argmins as above, and
+``d7 = c``.
+
+Lanes
+~~~~~
+
+Seven matrix lanes of 112 bits (16 entries of 7 bits, entry ``4a+c`` in bits
+``7(4a+c)+6`` to ``7(4a+c)``) and two boundary buses of 34 bits cross every tile
+between its west and east edges. In each tile a lane passes straight through,
+or is driven by the tile's own register, as its position code says.
+
+==============  ==========  ========================  ================
+Lane            Direction   Driven by                 Read by
+==============  ==========  ========================  ================
+leaf            westbound   odd tiles (segment)       even tiles
+level1_east     eastbound   tiles 4i                  tiles 4i+1
+level1_west     westbound   tiles 4i+2                tiles 4i+1
+level2_east     eastbound   tiles 8i+1                tiles 8i+3
+level2_west     westbound   tiles 8i+5                tiles 8i+3
+level3_east     eastbound   tile 3, root in tile 7    tile 7, the top
+level3_west     westbound   tile 11                   tile 7
+==============  ==========  ========================  ================
+
+The root matrix leaves tile 7 on its east ``level3_east`` pins, and the top
+takes it from the channel between tiles 7 and 8. The top ties every lane input
+that it leaves open to the identity: the eastbound inputs of tile 0, the
+westbound inputs of tile 15 and the ``level3_east`` input of tile 8.
+
+Each boundary bus holds 17 slots of 2 bits, slot ``j`` (``j`` from -1 to 15)
+in bits ``2(j+1)+1`` to ``2(j+1)``. Tiles 0 to 14 drive slot ``k`` on both buses
+with their node decision. The top drives slots -1 and 15 into both buses in
+the channel between tiles 7 and 8. A tile reads a slot from the bus that comes
+from the slot's source: slots of tiles west of it from the eastbound bus, of
+tiles east of it from the westbound bus, and slots -1 and 15 from the westbound
+bus in tiles 0 to 7 and from the eastbound bus in tiles 8 to 15. The top ties
+the open bus inputs at the row ends to 0.
+
+Each tile reads three slots: the two boundaries of its node and slot ``k-1``
+for its resolve. It delays them inside to the cycle of its level, as the
+pipeline below sets. The position code ``tile_pos`` (the tile's number) is tied
+at the top and decoded in the tile into the level, the operand lanes, the
+output lane, the slot indices, the bus choice and the delay taps.
+
+Twelve tiles
+~~~~~~~~~~~~
+
+With ``SEGMENT_LENGTH`` 8 there are twelve tiles and the same mapping is used
+with leaves 12 to 15 absent. Tile 11 is then a level 3 node whose east operand
+is the identity from the row end, so it passes its west operand through to the
+root and decides ``s_11 = s_15``. The configuration fields stay in symbol slots
+36 to 59.
+
+Block boundaries
+----------------
+
+The top updates the state metrics once for each valid block ``n``::
+
+    SM_n[c] = min over a of SM_p[a] + T_n[a][c]
+
+where ``p`` is the previous valid block and ``T_n`` the block matrix. It keeps
+the argmin ``a`` as the survivor ``surv_n[c]``. A slot without a block leaves
+the metrics unchanged. Reset sets every state metric to zero.
+
+The end state ``e(n)`` of a valid block ``n`` is decided with one block of
+look-ahead, from the first valid block ``m`` in the two slots that follow it:
+
+=====================  ==========================  ========================
+Slot n+1               Slot n+2                    e(n)
+=====================  ==========================  ========================
+valid block m = n+1    any                         ``surv_m[argmin SM_m]``
+idle                   valid block m = n+2         ``surv_m[argmin SM_m]``
+idle                   idle                        ``argmin SM_n``
+=====================  ==========================  ========================
+
+A configuration packet therefore does not cost the block before it its
+look-ahead. Argmins of the state metrics give ties to the lower state. The
+start state of a valid block is the end state decided for the previous valid
+block, so consecutive blocks share their boundary and the decisions form one
+trellis path. The first valid block after reset has no predecessor. Its start
+state is ``surv_n[argmin SM_n]`` from its own update, which is the same rule
+taken one block early.
+
+Configuration
+-------------
+
+A configuration packet arrives in an idle slot, with ``eq_cfg`` high and
+``eq_valid`` low. Its fields sit in symbol slots 36 to 59 of ``eq_data``, above
+tiles 6 to 9, next to the decoder in the middle of the top's north band. The
+format, the check and the default levels are in :doc:`interface`. A well-formed
+packet writes all sixteen targets in every tile in the same cycle, and every
+block that arrives after the packet uses them. A malformed packet is dropped.
+
+Pipeline and latency
+--------------------
+
+Every stage is one register stage. Cycle 0 is the clock edge that captures a
+block in the top's input register.
+
+=====  ===================  ==============================================
+Stage  Place                Work
+=====  ===================  ==============================================
+0      top, north band      input register; packet fields
+1      tile                 symbol register; decoded packet (top)
+2      tile                 branch metrics                                
+3      tile                 pair products
+4, 5   tile                 segment reduction
+6-9    tiles                tree levels 1 to 4, root in tile 7
+10     top, north band      state-metric update of block n
+11     top, north band      best state and its survivor
+12     top, north band      best state delayed
+13     top, north band      e(n) and the start state of block n
+14-17  tiles                node decisions, root down to level 1
+18     tile                 segment resolve, decision register
+19     top, south band      output register
+=====  ===================  ==============================================
+
+Latency is counted from the edge that captures a block in the input register to
+the edge that launches its decisions from the output register. It is 19 cycles
+for every symbol, against the limit of 28. One cycle over the first plan's 18
+pays for the look-ahead across a packet.
+
+A node at level ``l`` registers its product at stage ``5+l`` and its decision at
+stage ``18-l``. A slot decided at level ``m`` (level 5 for slots -1 and 15) is
+read by a node at level ``l`` after ``m-l-1`` cycles of delay, and by the
+resolve after ``m-1`` cycles. Argmins are held in gated registers from their
+stage to their use, about 2,800 flops a tile. A node's argmin line is as long
+as level 1 needs, and its level picks the tap.
+
+Stages in the tile and the top sit behind their own clock gates. A gate's
+enable is the valid bit of the data that its registers capture, ORed with the
+internal reset where a register behind it has a reset value. Valid bits run in
+ungated flops, and so do the short 2-bit slot delay lines.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``, from the lane clock. The modes are ``func`` (889
+ps) and ``shift`` (scan shift at 200 MHz, 5 ns). Every flop is a scan flop
+except the two stages of the reset synchronizer, which need an asynchronous
+clear that no ASAP7 scan flop has. ``scan_en`` is held at 0 in ``func`` and timed
+as an input in ``shift``. The test enable of every clock gate is ``scan_en``.
+
+``rst_n`` is asserted asynchronously at the top pin and released through the
+two-stage synchronizer. A scan flop after the synchronizer is the internal
+reset. It resets the top's logic synchronously and drives ``rst_n`` of every
+tile, which is therefore a synchronous input of the tile. While the internal
+reset is asserted, ``eq_valid`` and ``eq_cfg`` are ignored, ``fec_valid`` is 0,
+the blocks and packets in flight are dropped, the state metrics are zero, the
+boundary registers are cleared and the targets return to their defaults. The
+exact cycles are in :doc:`interface`.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized from its synthesized area at 57 % starting utilization and an
+aspect of about 5:1. Data flows from north to south. The symbol and target
+registers and the branch metrics sit at the top, then the pair and segment
+products, the tree node at mid-height with the lane pins spread over the middle
+half of the east and west edges, and the argmin delay lines running south to
+the resolve logic and the decision pins on the south edge. Lane pins stand
+pin-for-pin at the same height on both edges, so that tiles abut through plain
+channels. The clock pin sits in the middle of the north edge and feeds a trunk
+down the tile's centre on M5. The tile routes signals on M1 to M6. Its grid has
+M1 and M2 rails with M5 and M6 straps, and the M6 straps, which run edge to
+edge, are its power pins.
+
+Top
+~~~
+
+The top is a strip of about 3.5:1. The sixteen tiles stand in one row with
+plain channels of about 7 um, which hold only wires, repeaters, taps and fill. A
+north band holds the input registers, each above its tile, the clock spine and
+the configuration broadcast. The middle of the band, above tiles 7 and 8 and
+under the clock and test pins, holds the state-metric update, the configuration
+decoder and the reset and scan control. A south band holds the output
+registers. The top routes signals on M1 to M7 (M7 also crosses the tiles) and
+carries power on M8 and M9, reaching the tiles' M6 pins through M7 straps.
+
+Power sources
+~~~~~~~~~~~~~
+
+The top is fed from the chip's bump array. VDD and VSS bumps alternate along
+rows on a 50 um pitch, with rows 50 um apart, and each bump is a 16 um square
+pad over the M9 straps. The top's sign-off feeds each rail at the points where
+its M9 straps pass under that rail's pads. The static IR-drop limit of 3 % per
+rail is shared between the levels, since their drops add: 0.5 % in the tile and
+2.5 % in the top.
+
+Budgets
+-------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5 % OCV, and hold also at FF.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
+
+Top ports
+~~~~~~~~~
+
+=============  ==========  =================================================
+Ports          Mode        Budget
+=============  ==========  =================================================
+eq_*           func        input delay 0 to 355 ps, driven by BUFx4
+fec_*          func        output delay 0 to 400 ps, 4 fF load
+scan_*         shift       input and output delay 0 to 2 ns
+clk, rst_n     both        driven by BUFx4; rst_n is asynchronous
+=============  ==========  =================================================
+
+The port delays count from the mean clock arrival at the top's port registers,
+not from the ``clk`` pin. The top's clock reaches those registers at most 595
+ps after the pin. The equalizer's launching registers and the FEC's capturing
+registers must therefore be balanced to that arrival by the chip's clock tree,
+as for any hardened block. The integration notes give the measured arrival.
+
+Lanes
+~~~~~
+
+The longest lane path runs from the level 3 west register in tile 11 through
+tiles 10, 9 and 8 into the root product of tile 7. The period less setup
+uncertainty leaves 862 ps. The tile budget splits it into three arcs:
+
+==========================  =======  =====================================
+Arc                         Budget   Held by, in the tile's constraints
+==========================  =======  =====================================
+register to lane pin        382 ps   output delay 480 ps on lane outputs
+lane pin to lane pin        62 ps    both delays on a passing lane
+lane pin to register        542 ps   input delay 320 ps on lane inputs
+==========================  =======  =====================================
+
+A placed tile needs about 120 ps out, 45 ps through and 500 ps in, which
+composes to 120 + 3 x 45 + 500 = 755 ps plus about 20 ps for the four
+channels, leaving about 85 ps against the 862 ps. The top's timing with the
+tile's Liberty models judges the real composed paths. The boundary buses use
+an input delay of 560 ps and an output delay of 240 ps, which leaves 62 ps for
+a passing slot and 302 ps from a pin to a register. The tile's other inputs
+come from registers in the top's bands: symbols and valid with 150 ps, the
+configuration broadcast and reset with 400 ps, and the decisions leave with an
+output delay of 150 ps. ``tile_pos`` is tied at the top and is not timed.
+
+Other budgets
+~~~~~~~~~~~~~
+
+==================  ==============================  ==========================
+Item                Target                          Plan
+==================  ==============================  ==========================
+tile clock          insertion 170 to 230 ps,        M5 trunk, about 200 ps
+                    skew 80 ps
+top clock           insertion at most 595 ps,       top tree to tile pins
+                    skew 100 ps to every flop       about 200 ps
+SLVT                at most 25 % of cells, each     LVT is the base flavour
+                    level
+static IR drop      3 % per rail                    tile 0.5 %, top 2.5 %
+latency             at most 28 cycles               19
+==================  ==============================  ==========================
+
+Verification
+------------
+
+The Python model is the bit-exact reference. Its generator writes the vector
+files of every testbench run into ``tests/cases``. The self-checking testbench
+drives the top with them and compares ``fec_valid`` and ``fec_data`` in every
+cycle. The tile is tested where it stands, in every copy, by the top's
+testbench. The workload run prints ``FIGURE throughput_gbd``, the delivered
+decisions per ns at the signed-off period with configuration packets in the
+idle cycles, and ``FIGURE latency_cycles``.
