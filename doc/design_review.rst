@@ -1,0 +1,247 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work. Three independent
+readings, by readers who had no part in the plan, each hunted one class of
+failure through the whole design: ordinary operation, limits and mode changes,
+and the budgets. Their findings are R1 to R18 below. A second reading of the
+plan and the requirements later added the four cases S1 to S4. Nothing in that
+second reading was run.
+
+Findings
+--------
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Where a fix is written into the
+specification or the interface description, the row names the section, so that
+you can read the rule as it now stands. The testbench cases compare every
+decision of every block with the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Block n ends with ``SM_n`` = [9, 16, 31, 31], the next slot is idle,
+       and the block after it starts with ``y = t[1][2]``. The plan ended
+       block n in state 0 but started the next block in state 1, so the
+       decisions were not one trellis path, and the gated registers gave two
+       further answers.
+     - serious
+     - A block starts from the end state decided for the previous valid
+       block. Boundary registers advance only on valid slots. The rule for
+       ``e(n)`` was widened later by S1 (specification, Block boundaries).
+     - Cases idle, random1 and random2.
+   * - R2
+     - Tile 7 resolves symbols 42 to 47 between ``s_6`` and ``s_7``, but read
+       only slots -1 and 15. The 48 decisions of the odd tiles had no start
+       state.
+     - serious
+     - Every tile also reads slot k-1 for its resolve (specification, Lanes).
+     - Every case. Case boundary sends a distinct path through each segment
+       boundary.
+   * - R3
+     - At ``SEGMENT_LENGTH`` 8 the level 3 node of tile 11 read a lane tied
+       low. The product with a zero matrix copies each row's minimum into
+       every column, so all state metrics were equal and ``argmin SM`` was
+       always 0. Four pairs in another association also resolve ties
+       differently.
+     - serious
+     - Open lane inputs carry the min-plus identity. Tile 11 passes its west
+       operand through and decides ``s_11 = e(n)``. Four pairs join as
+       ``(P1 (x) P2) (x) (P3 (x) P4)`` (specification, Twelve tiles).
+     - The ``SEGMENT_LENGTH`` 8 build runs every case against the model's
+       8-symbol vectors, case ties among them.
+   * - R4
+     - Tile 1 read slot -1 from the eastbound bus, which is tied to 0 at the
+       row end, and tile 14 read slot 15 from tile 15.
+     - minor
+     - A tile reads a slot from the bus that comes from the slot's source.
+       The top drives slots -1 and 15 into both buses between tiles 7 and 8,
+       and tile 15 drives no slot (specification, Lanes).
+     - Every case, and case boundary.
+   * - R5
+     - The plan stated a latency of 19 cycles, while its stage table gave 18.
+     - minor
+     - The latency was set to 18 cycles, from the edge that captures a block
+       to the edge that launches its decisions. The fix of S1 has since
+       raised it to 19.
+     - The testbench's latency assertion on every block, and
+       ``FIGURE latency_cycles`` of case workload, expected to be 19.
+   * - R6
+     - A stage gated by its own valid bit misses the block after every idle
+       slot.
+     - minor
+     - A gate's enable is the valid bit of the data that its registers
+       capture.
+     - Case idle, with gaps of one to five slots.
+   * - R7
+     - The packet fields were to sit above tiles 7 and 8, which carry 72 bits
+       of ``eq_data``, fewer than the 96 bits of sixteen targets.
+     - minor
+     - The fields sit in symbol slots 36 to 59, above tiles 6 to 9. S4 gives
+       their format.
+     - Cases workload and packets, which write every target through packets.
+   * - R8
+     - ``rst_n`` is low for 10 cycles in mid-traffic. No valid bit is set, so
+       every stage gate and the target bank's gate stay shut, and the state
+       metrics and targets keep their old values (X after power-up).
+     - serious
+     - Every gate enable that guards a register with a reset value is ORed
+       with the internal reset.
+     - Case reset, with resets of 10, 1 and 3 cycles in mid-traffic after a
+       non-default packet.
+   * - R9
+     - A block arrives in cycle 10 and a packet in cycle 11. The input
+       registers loaded on ``eq_valid`` only, so the decoder checked the
+       symbols of the old block.
+     - serious
+     - Input registers that carry packet fields load on ``eq_valid`` or
+       ``eq_cfg``.
+     - Case packets, with a packet right after a block and back-to-back
+       packets.
+   * - R10
+     - Reset ends and the first block arrives in the first accepted cycle.
+       The plan's two rules gave different start states, and the pipeline
+       computed neither.
+     - serious
+     - The first valid block after reset starts from ``surv_n[argmin SM_n]``
+       of its own update. Reset clears the boundary registers (specification,
+       Block boundaries).
+     - Case reset, with a block in the first accepted cycle after each reset
+       and an idle slot right after one of them.
+   * - R11
+     - The ``level3_east`` input of tile 8, which no tile drives, was left
+       floating in the top.
+     - minor
+     - The top ties every open lane input to the identity and every open bus
+       input to 0 (specification, Lanes).
+     - Structure check of the top netlist (planned), and every case.
+   * - R12
+     - With twelve tiles the scan chains came out unequal, and the central
+       column of top logic no longer stood at the middle of the row.
+     - minor
+     - The top has one chain for each tile. The top logic moved into the
+       middle of the north band (see R14).
+     - Scan shift simulation through every chain (planned).
+   * - R13
+     - The first accepted cycle after an asynchronous release of ``rst_n``
+       is uncertain by one cycle, so a test cannot know when to send.
+     - minor
+     - The first accepted edge is r+3 for a release that meets the
+       synchronizer's setup time, and can be r+4 inside that window
+       (interface description, Reset). The testbench releases ``rst_n`` away
+       from the clock edge.
+     - Cases reset, random1 and random2.
+   * - R14
+     - The level 3 west lane from tile 11 to tile 7 crossed the 40 um central
+       column, 198 um in all. Clock-to-output 74 ps, wire 244 ps and product
+       450 ps, with 5 % derate, setup and about 50 ps of clock derate, come to
+       about 884 ps against 862 ps.
+     - serious
+     - There is no central column. The top logic sits in the middle of the
+       north band, every channel is plain and about 7 um, and the lane is
+       about 172 um. The lane budget is restated with every term
+       (specification, Budgets). SLVT goes first to the lane muxes and the
+       node product. Registering every node's operands, at four more cycles
+       of latency, is the fallback.
+     - Placed timing of the level 3 lane to root paths at the slow corner,
+       run record in runs/ (planned, this pass). Flat against hierarchical
+       timing (planned).
+   * - R15
+     - The top draws about 200 mW (1.5 W/mm2). Its M8 and M9 grid fed from
+       bumps drops 1.3 to 2.7 %, and a hardened tile's own grid about 0.2 %,
+       so a 1 % limit for the top could not close.
+     - serious
+     - The 3 % limit is split into 0.5 % in the tile and 2.5 % in the top.
+       The specification states the bump map that feeds the top
+       (specification, Power sources).
+     - Static IR drop at each level (planned).
+   * - R16
+     - The top's units add up to about 5,300 cells, 8,000 to 8,500 after
+       buffering, not the 12,000 planned.
+     - minor
+     - The plan states the unit sum, and the first synthesis sets the planned
+       size, without padding.
+     - First synthesis cell counts in runs/ (planned, this pass).
+   * - R17
+     - With the clock pin on the north edge the farthest flops are 196 um
+       away, and a stock tree gives about 220 to 230 ps against the 230 ps
+       ceiling of the tile's window.
+     - minor
+     - A designed M5 trunk with a non-default rule runs down the tile's
+       centre, aiming at 200 ps. The top's tree reaches the tile pins in about
+       200 ps.
+     - Clock insertion and skew script at each level (planned).
+   * - R18
+     - Twelve tiles of 41 x 204 um in one row give a top of about 2.6:1, not
+       3.5:1.
+     - minor
+     - The floorplan is for sixteen tiles. Eight symbols a tile is chosen only
+       if six misses the planned size by far.
+     - First synthesis cell counts in runs/ for both sizes (planned, this
+       pass).
+   * - S1
+     - A configuration packet between two blocks counted as an idle slot, so
+       ``e(n)`` fell back to ``argmin SM_n`` and lost its look-ahead. With
+       ``t[a][b]`` = (-15, -5, 5, 15)[b] + (-6, -2, 2, 6)[a], block n ends
+       with symbols 1 and 2, its last sample is -2, and states 1 and 2 tie at
+       25. The tie goes to state 1, although the next block's first sample of
+       -3 (symbol 1) points to state 2, which back-to-back blocks decide
+       right.
+     - serious
+     - Fixed. ``e(n)`` is decided from the first valid block in the next two
+       slots, and is ``argmin SM_n`` only when both are idle (specification,
+       Block boundaries). The latency rose from 18 to 19 cycles.
+     - Case idle, which replays this example once with a packet and once
+       with an idle slot between the blocks.
+   * - S2
+     - One Liberty model of the tile, without conditions, cannot match flat
+       timing for sixteen position codes, because it holds the lane
+       pass-through arcs for every position. The level 1 west lane from tile
+       14 would be timed through tile 10 down to tile 1, about 1,109 ps
+       against 862 ps.
+     - serious
+     - Not built yet. The arcs are to be extracted for each ``tile_pos``
+       value and the model's arcs given conditions on ``tile_pos``, so that
+       the tied code enables only the real arcs. Top timing must then be
+       checked to honour them.
+     - Flat against hierarchical timing (planned).
+   * - S3
+     - The port delays named no clock reference. Counted from the ``clk``
+       pin, the ``fec_*`` outputs fail. Their 400 ps of output delay, about
+       400 ps of clock insertion and the clock-to-output exceed the 862 ps
+       left of the period.
+     - serious
+     - Fixed in the specification (Budgets, Top ports). The budgets count from
+       the mean clock arrival at the top's port registers, and the chip's
+       clock tree must balance the equalizer's and the FEC's registers to
+       that arrival. The integration notes give the measured arrival.
+     - Sign-off timing check of the port budgets, on the top's constraints
+       (both planned).
+   * - S4
+     - The packet format and default levels were undefined. Field ``t[a][b]``
+       could sit at 4a+b or 4b+a, so an equalizer and a decoder that chose
+       differently would load transposed targets unnoticed. There was no
+       check, no default and no outcome for ``eq_valid`` with ``eq_cfg``.
+     - serious
+     - Fixed in the interface description (Configuration packets, Default
+       levels). ``t[a][b]`` sits in slot 36+4a+b with ``a`` the previous
+       symbol, the type in slot 52, an XOR check in 53, and slots 54 to 59 are
+       reserved. The defaults are ``t[a][b] = 5 L(b) + 2 L(a)``. ``eq_cfg``
+       is ignored while ``eq_valid`` is high.
+     - Case packets (malformed type, check and reserved slots, ``eq_valid``
+       with ``eq_cfg``, back-to-back packets) and case workload.
+
+Status of the covers
+--------------------
+
+The nine testbench cases exist as vectors that the reference model writes, for
+both segment lengths. The testbench has not yet run them against the RTL, so
+no row is closed by a simulation. None of the covers marked planned has run
+yet, and each will leave its figures in runs/ when it does.
