@@ -1,0 +1,123 @@
+# Tool commands and synthesis rules
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQCHECK_EXE ?= eqcheck
+TOOL_THREADS ?= 8
+PYTHON ?= python3
+
+SEGMENT_LENGTH ?= 6
+TILE_SDC ?= constraints/mlse_tile.sdc
+TOP_SDC ?= constraints/mlse_top.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+# Clock used only while a level has no constraints yet
+SYNTH_FALLBACK_PERIOD_PS ?= 889
+
+# Segment-length variants
+# The default length builds into synth/, any other into synth-slN/.
+synth_dir = build/$(1)/synth$(if $(filter 6,$(2)),,-sl$(2))
+synth_defines = $(if $(filter 6,$(1)),,MLSE_SEGMENT_LENGTH=$(1))
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Synthesis of one level at one segment length
+# Arguments: level, segment length, constraints, black boxes.
+define synth_rule
+$(call synth_dir,$(1),$(2))/$(1).v: design.json $$(DESIGN_FILES) tools/synth.tcl $$(wildcard $(3))
+	@echo "synth: $(1) at segment length $(2)"
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $$(@D)/files.f
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT_DIR=$$(@D) \
+	SYNTH_FILE_LIST=$$(@D)/files.f \
+	SYNTH_DEFINES="$(call synth_defines,$(2))" \
+	SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_SDC=$(3) \
+	SYNTH_SDC_READ_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_PERIOD=$(SYNTH_FALLBACK_PERIOD_PS) \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_EXE) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $$(@D)/synth.log; rm -f $$@; exit 1; }
+	@grep -E '^synth:|^Warning: no constraints|FLOW-04[02]' $$(@D)/synth.log
+endef
+
+$(foreach length,6 8,$(eval $(call synth_rule,mlse_tile,$(length),$(TILE_SDC),)))
+$(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(TOP_SDC),mlse_tile)))
+
+.PHONY: synth-tile synth-top synth-counts eqcheck-tile
+
+synth-tile: $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
+
+synth-top: $(call synth_dir,mlse_top,$(SEGMENT_LENGTH))/mlse_top.v
+
+# Cell counts of both segment lengths
+SYNTH_COUNT_NETLISTS = $(foreach length,6 8,$(call synth_dir,mlse_tile,$(length))/mlse_tile.v $(call synth_dir,mlse_top,$(length))/mlse_top.v)
+
+.NOTPARALLEL: synth-counts
+
+synth-counts: $(SYNTH_COUNT_NETLISTS)
+	$(PYTHON) tools/synth_counts.py $(foreach length,6 8,$(length):$(call synth_dir,mlse_tile,$(length)):$(call synth_dir,mlse_top,$(length)))
+
+# Equivalence of a tile netlist with the RTL
+# The checker refuses inputs in its working folder and paths through links,
+# so the job runs in the resolved folder with every input copied into in/.
+# EQCHECK_SCAN=1 holds scan_en at 0 and drops scan_out from both designs.
+NETLIST ?= $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
+EQCHECK_SCAN ?= 0
+EQCHECK_BUDGET_S ?= 1800
+TILE_EQCHECK_DIR = build/mlse_tile/eqcheck
+TILE_SYNTH_DIR = $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))
+ASAP7_SS_LVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+
+eqcheck-tile: $(TILE_SYNTH_DIR)/mlse_tile.v
+	@echo "eqcheck: $(NETLIST) against the RTL"
+	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
+	rm -rf $(TILE_EQCHECK_DIR)
+	mkdir -p $(TILE_EQCHECK_DIR)/in
+	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_EQCHECK_DIR)/in/stages
+ifeq ($(EQCHECK_SCAN),1)
+	$(SYNTH_EXE) ref --top mlse_tile --threads $(TOOL_THREADS) \
+	  $(addprefix --lib ,$(ASAP7_SS_LVT_LIBS)) \
+	  $(addprefix -D ,$(call synth_defines,$(SEGMENT_LENGTH))) \
+	  --remove-port scan_out \
+	  --findings $(TILE_EQCHECK_DIR)/findings.txt \
+	  -o $(TILE_EQCHECK_DIR)/in/mlse_tile.ref.v \
+	  -f $(TILE_SYNTH_DIR)/files.f
+	$(PYTHON) tools/remove_ports.py --top mlse_tile --port scan_out \
+	  $(NETLIST) $(TILE_EQCHECK_DIR)/in/mlse_tile.v
+else
+	cp $(TILE_SYNTH_DIR)/reference/mlse_tile.ref.v $(TILE_SYNTH_DIR)/reference/mlse_tile.ref.v.boxes $(TILE_EQCHECK_DIR)/in/
+	cp $(TILE_SYNTH_DIR)/reference/findings.txt $(TILE_EQCHECK_DIR)/findings.txt
+	cp $(NETLIST) $(TILE_EQCHECK_DIR)/in/mlse_tile.v
+endif
+	@golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(TILE_EQCHECK_DIR)/findings.txt; then \
+	  golden_x=dont_care; \
+	  echo "eqcheck: the reference holds values that the RTL leaves open, so any value passes there:"; \
+	  grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(TILE_EQCHECK_DIR)/findings.txt; \
+	fi; \
+	{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/mlse_tile.ref.v', 'in/mlse_tile.ref.v.boxes']"; \
+	  echo "  - ['in/mlse_tile.v', 'in/mlse_tile.ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'mlse_tile'"; \
+	  echo "verilog_design2_top: 'mlse_tile'"; \
+	  libs=$$(printf "'%s', " $(ASAP7_SS_LVT_LIBS)); \
+	  echo "liberty_files: [$${libs%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  if [ "$(EQCHECK_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(TILE_EQCHECK_DIR)/in/job.yaml
+	cd "$$(realpath $(TILE_EQCHECK_DIR))" && $(EQCHECK_EXE) --config in/job.yaml \
+	  || { status=$$?; echo "eqcheck: FAIL, exit $$status"; exit 1; }
+	@echo "eqcheck: PASS, $(NETLIST) equals the RTL"
