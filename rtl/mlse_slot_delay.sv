@@ -1,0 +1,32 @@
+// Boundary slot delay
+
+module mlse_slot_delay (
+  input  logic       clk,
+  input  logic [1:0] state,
+  input  logic [2:0] delay,
+  output logic [1:0] delayed
+);
+
+  logic [1:0] line [0:4];
+
+  assign line[0] = state;
+
+  // Runs every cycle: the tap matches the fixed pipeline distance, and the
+  // consumer loads only for valid blocks.
+  always_ff @(posedge clk) begin
+    for (int index = 1; index <= 4; index++) begin
+      line[index] <= line[index-1];
+    end
+  end
+
+  always_comb begin
+    case (delay)
+      3'd0: delayed = line[0];
+      3'd1: delayed = line[1];
+      3'd2: delayed = line[2];
+      3'd3: delayed = line[3];
+      default: delayed = line[4];
+    endcase
+  end
+
+endmodule
