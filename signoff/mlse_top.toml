@@ -1,0 +1,64 @@
+include = "signoff/mlse_top.limits.toml"
+design = "design.json"
+
+[vars]
+tile_views = "build/mlse_tile/views"
+
+[files]
+synth = "build/mlse_top/synth/mlse_top.v"
+def = "build/mlse_top/flow/final.def"
+gds = "build/mlse_top/flow/final.gds"
+
+[[macro]]
+name = "mlse_tile"
+lef = "$tile_views/mlse_tile.lef"
+gds = "$tile_views/mlse_tile.gds"
+lib = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the sixteen chains stitched after placement; scan_en is low in functional use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer stays in place in shift, and its stages are on no chain"
