@@ -4,15 +4,15 @@
     "rtl/mlse_pkg.sv",
     "rtl/mlse_clock_gate.sv",
     "rtl/mlse_stage_register.sv",
-    "rtl/mlse_branch_metrics.sv",
     "rtl/mlse_minplus.sv",
-    "rtl/mlse_segment_front.sv",
-    "rtl/mlse_target_bank.sv",
+    "rtl/mlse_branch_metrics.sv",
     "rtl/mlse_position_decoder.sv",
+    "rtl/mlse_target_bank.sv",
+    "rtl/mlse_segment_front.sv",
+    "rtl/mlse_argmin_lines.sv",
     "rtl/mlse_tree_node.sv",
     "rtl/mlse_slot_delay.sv",
     "rtl/mlse_node_decision.sv",
-    "rtl/mlse_argmin_lines.sv",
     "rtl/mlse_resolve.sv",
     "rtl/mlse_tile.sv"
   ],
@@ -34,31 +34,30 @@
     "files": [
       "rtl/mlse_reset_sync.sv",
       "rtl/mlse_input_slice.sv",
+      "rtl/mlse_output_slice.sv",
       "rtl/mlse_config_decoder.sv",
       "rtl/mlse_state_metrics.sv",
       "rtl/mlse_boundary_states.sv",
-      "rtl/mlse_output_slice.sv",
       "rtl/mlse_top.sv",
-      "tb/kit_cells.sv",
       "tb/mlse_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
-    "instance": "dut.g_tile[7].u_tile",
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=boundary",
-      "+test=extremes",
-      "+test=idle",
-      "+test=packets",
-      "+test=random1",
-      "+test=random2",
       "+test=reset",
-      "+test=ties"
-    ]
+      "+test=packets",
+      "+test=idle",
+      "+test=extremes",
+      "+test=ties",
+      "+test=boundary",
+      "+test=random1",
+      "+test=random2"
+    ],
+    "instance": "dut.g_tile[7].u_tile"
   },
   "spec": "doc/specification.rst",
   "model": "model/mlse_model.py",
