@@ -60,7 +60,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mlse_model.py",
-  "macros": [],
+  "macros": [
+    "mlse_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mlse_top/config.mk",
