@@ -6,7 +6,8 @@ readings, by readers who had no part in the plan, each hunted one class of
 failure through the whole design: ordinary operation, limits and mode changes,
 and the budgets. Their findings are R1 to R18 below. A second reading of the
 plan and the requirements later added the four cases S1 to S4. Nothing in that
-second reading was run.
+second reading was run. The first synthesis of the tile then showed the case
+S5, which changed the pipeline, and the change was checked in the same way.
 
 Findings
 --------
@@ -69,10 +70,10 @@ decision of every block with the reference model.
      - The plan stated a latency of 19 cycles, while its stage table gave 18.
      - minor
      - The latency was set to 18 cycles, from the edge that captures a block
-       to the edge that launches its decisions. The fix of S1 has since
-       raised it to 19.
+       to the edge that launches its decisions. The fixes of S1 and S5 have
+       since raised it to 20.
      - The testbench's latency assertion on every block, and
-       ``FIGURE latency_cycles`` of case workload, expected to be 19.
+       ``FIGURE latency_cycles`` of case workload, which reads 20.
    * - R6
      - A stage gated by its own valid bit misses the block after every idle
        slot.
@@ -237,11 +238,26 @@ decision of every block with the reference model.
        is ignored while ``eq_valid`` is high.
      - Case packets (malformed type, check and reserved slots, ``eq_valid``
        with ``eq_cfg``, back-to-back packets) and case workload.
+   * - S5
+     - The tile's first synthesis estimated 120 ps from a node register to a
+       lane pin, 60 ps through a tile and 560 ps from a lane pin through the
+       node product to its register. The level 3 lanes cross three tiles, so
+       the path into the root product came to 120 + 180 + 560 ps and about
+       20 ps of channels, 880 ps against 862 ps, before any derate.
+     - serious
+     - The root registers its two operands at stage 9 and forms its product
+       at stage 10. Everything after the root moves one stage, and the
+       latency is 20. The lane budgets are restated (specification, Pipeline
+       and latency, and Budgets). This costs 224 flops in every tile, which
+       only tile 7 uses, in place of the plan's fallback of operand registers
+       at every level and four cycles.
+     - Every case, against the model with the new stages. Placed timing of
+       the level 3 lane paths (planned, this pass).
 
 Status of the covers
 --------------------
 
 The nine testbench cases exist as vectors that the reference model writes, for
-both segment lengths. The testbench has not yet run them against the RTL, so
-no row is closed by a simulation. None of the covers marked planned has run
-yet, and each will leave its figures in runs/ when it does.
+both segment lengths, and the testbench passes all of them on the RTL at both
+lengths. None of the covers marked planned has run yet, and each will leave
+its figures in runs/ when it does.

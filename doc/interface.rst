@@ -31,7 +31,7 @@ Blocks
 ~~~~~~
 
 A block presented with ``eq_valid`` high at edge ``i`` leaves with
-``fec_valid`` high after edge ``i+19``, when no reset intervenes. Decision ``i``
+``fec_valid`` high after edge ``i+20``, when no reset intervenes. Decision ``i``
 is the state after symbol ``i``, coded 0 to 3 for the levels -3, -1, +1 and +3.
 Decisions leave in the order of their blocks, one block a cycle, and the
 pattern of idle cycles at the output is that at the input.
@@ -184,8 +184,9 @@ Tile timing
 All tile inputs are sampled at rising edges. The tile's stage ``s`` register of
 a block loads at the edge ``s`` cycles after the top captured the block, which
 is ``s-1`` edges after ``sym_valid`` was high at the tile. ``dec_data`` of a
-block is launched at stage 18. The lane and slot outputs of a node at level
-``l`` are launched at stages ``5+l`` and ``18-l``. ``cfg_we`` high at an edge
+block is launched at stage 19. The lane outputs of a node at level ``l`` are
+launched at stage ``5+l`` (the root at stage 10) and its slot outputs at stage
+``19-l``. The leaf lane is launched at stage 5. ``cfg_we`` high at an edge
 writes ``cfg_level`` into the target bank at that edge. ``rst_n`` low at an
 edge clears the valid bits and loads the default levels; it has priority over
 ``cfg_we``.

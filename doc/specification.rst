@@ -4,7 +4,7 @@ Szeged-MLSE specification
 Szeged-MLSE is the maximum-likelihood sequence estimator of one 200G PAM4
 lane. Every clock cycle it accepts a block of 96 equalized symbols, runs a
 four-state Viterbi search over the block and returns 96 hard decisions, with a
-fixed latency of 19 cycles. It runs in ASAP7 at 1.125 GHz (889 ps), which gives
+fixed latency of 20 cycles. It runs in ASAP7 at 1.125 GHz (889 ps), which gives
 108 GBd against the 106.25 GBd line. The idle cycles that this leaves carry
 configuration packets that write the 16 branch target levels.
 
@@ -225,29 +225,34 @@ Stage  Place                Work
 =====  ===================  ==============================================
 0      top, north band      input register; packet fields
 1      tile                 symbol register; decoded packet (top)
-2      tile                 branch metrics                                
+2      tile                 branch metrics
 3      tile                 pair products
 4, 5   tile                 segment reduction
-6-9    tiles                tree levels 1 to 4, root in tile 7
-10     top, north band      state-metric update of block n
-11     top, north band      best state and its survivor
-12     top, north band      best state delayed
-13     top, north band      e(n) and the start state of block n
-14-17  tiles                node decisions, root down to level 1
-18     tile                 segment resolve, decision register
-19     top, south band      output register
+6-8    tiles                tree levels 1 to 3
+9      tile 7               root operands registered
+10     tile 7               root product
+11     top, north band      state-metric update of block n
+12     top, north band      best state and its survivor
+13     top, north band      best state delayed
+14     top, north band      e(n) and the start state of block n
+15-18  tiles                node decisions, root down to level 1
+19     tile                 segment resolve, decision register
+20     top, south band      output register
 =====  ===================  ==============================================
 
 Latency is counted from the edge that captures a block in the input register to
-the edge that launches its decisions from the output register. It is 19 cycles
-for every symbol, against the limit of 28. One cycle over the first plan's 18
-pays for the look-ahead across a packet.
+the edge that launches its decisions from the output register. It is 20 cycles
+for every symbol, against the limit of 28. Two cycles over the first plan's 18
+pay for the look-ahead across a packet and for the root's operand registers.
 
-A node at level ``l`` registers its product at stage ``5+l`` and its decision at
-stage ``18-l``. A slot decided at level ``m`` (level 5 for slots -1 and 15) is
-read by a node at level ``l`` after ``m-l-1`` cycles of delay, and by the
+The root registers its two operands before its product, because the level 3
+lanes cross three tiles and the first synthesis left them no time for a
+product in the same cycle (see the lane budget below). A node at level ``l``
+registers its product at stage ``5+l`` (the root at stage 10) and its decision
+at stage ``19-l``. A slot decided at level ``m`` (level 5 for slots -1 and 15)
+is read by a node at level ``l`` after ``m-l-1`` cycles of delay, and by the
 resolve after ``m-1`` cycles. Argmins are held in gated registers from their
-stage to their use, about 2,800 flops a tile. A node's argmin line is as long
+stage to their use, about 3,000 flops a tile. A node's argmin line is as long
 as level 1 needs, and its level picks the tap.
 
 Stages in the tile and the top sit behind their own clock gates. A gate's
@@ -340,22 +345,28 @@ as for any hardened block. The integration notes give the measured arrival.
 Lanes
 ~~~~~
 
-The longest lane path runs from the level 3 west register in tile 11 through
-tiles 10, 9 and 8 into the root product of tile 7. The period less setup
-uncertainty leaves 862 ps. The tile budget splits it into three arcs:
+The period less setup uncertainty leaves 862 ps for a lane path. A lane path
+leaves a node register in one tile, passes through the tiles between, and ends
+in the reading node's product (levels 1 to 3) or in the root's operand
+registers (the level 3 lanes). The tile's constraints give each arc a budget:
 
 ==========================  =======  =====================================
 Arc                         Budget   Held by, in the tile's constraints
 ==========================  =======  =====================================
-register to lane pin        382 ps   output delay 480 ps on lane outputs
-lane pin to lane pin        62 ps    both delays on a passing lane
-lane pin to register        542 ps   input delay 320 ps on lane inputs
+register to lane pin        362 ps   output delay 500 ps on lane outputs
+lane pin to lane pin        122 ps   both delays on a passing lane
+lane pin to register        622 ps   input delay 240 ps on lane inputs
 ==========================  =======  =====================================
 
-A placed tile needs about 120 ps out, 45 ps through and 500 ps in, which
-composes to 120 + 3 x 45 + 500 = 755 ps plus about 20 ps for the four
-channels, leaving about 85 ps against the 862 ps. The top's timing with the
-tile's Liberty models judges the real composed paths. The boundary buses use
+The first synthesis of the tile estimated about 120 ps out, 60 ps through and
+560 ps into a node product. The longest path into a product crosses one tile
+(the level 2 lanes): 120 + 60 + 560 ps and about 10 ps for two channels make
+750 ps. The level 3 lanes cross three tiles but end in the root's operand
+registers: 120 + 3 x 60 + 60 ps and about 20 ps for the channels make 380
+ps. With the root's product in the same cycle, as the first plan had it, the
+level 3 path would have been 120 + 180 + 560 + 20 = 880 ps, over the 862 ps.
+The top's timing with the tile's Liberty models judges the real composed
+paths. The boundary buses use
 an input delay of 560 ps and an output delay of 240 ps, which leaves 62 ps for
 a passing slot and 302 ps from a pin to a register. The tile's other inputs
 come from registers in the top's bands: symbols and valid with 150 ps, the
@@ -375,7 +386,7 @@ top clock           insertion at most 595 ps,       top tree to tile pins
 SLVT                at most 25 % of cells, each     LVT is the base flavour
                     level
 static IR drop      3 % per rail                    tile 0.5 %, top 2.5 %
-latency             at most 28 cycles               19
+latency             at most 28 cycles               20
 ==================  ==============================  ==========================
 
 Verification

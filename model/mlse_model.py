@@ -4,7 +4,7 @@ LEVELS = (-3, -1, 1, 3)
 METRIC_BITS = 7
 METRIC_MASK = (1 << METRIC_BITS) - 1
 IDENTITY_OFF_DIAGONAL = 32
-LATENCY = 19
+LATENCY = 20
 BLOCK_SYMBOLS = 96
 PACKET_FIRST_SLOT = 36
 PACKET_TYPE = 0b100101
@@ -191,12 +191,12 @@ class MlseModel:
         self.in_symbols = None
         self.cfg_write = 0
         self.cfg_levels = None
-        self.valid = [0] * 20
-        self.blocks = [None] * 20
+        self.valid = [0] * 21
+        self.blocks = [None] * 21
         self.metrics = [0, 0, 0, 0]
         self.survivors = [0, 0, 0, 0]
-        self.best = [0, 0, 0]
-        self.pick = [0, 0, 0]
+        self.best = {12: 0, 13: 0}
+        self.pick = {12: 0, 13: 0}
         self.end_state = 0
         self.first_block = 1
         self.fec_valid = 0
@@ -230,40 +230,40 @@ class MlseModel:
             self.cfg_levels = decoded if decoded is not None else self.cfg_levels
 
         # output register
-        if old_valid[18] and not in_reset:
-            block = old_blocks[18]
+        if old_valid[19] and not in_reset:
+            block = old_blocks[19]
             self.fec_data = block.result
-        self.fec_valid = 1 if (old_valid[18] and not in_reset) else 0
+        self.fec_valid = 1 if (old_valid[19] and not in_reset) else 0
 
-        # boundary states of the block at stage 12
+        # boundary states of the block at stage 13
         if in_reset:
             self.end_state = 0
             self.first_block = 1
-        elif old_valid[12]:
-            block = old_blocks[12]
-            if old_valid[11]:
-                end = self.pick[11 - 10]
-            elif old_valid[10]:
+        elif old_valid[13]:
+            block = old_blocks[13]
+            if old_valid[12]:
+                end = self.pick[12]
+            elif old_valid[11]:
                 end = self.best_and_pick()[1]
             else:
-                end = self.best[12 - 10]
-            start = self.pick[12 - 10] if self.first_block else self.end_state
+                end = self.best[13]
+            start = self.pick[13] if self.first_block else self.end_state
             block.result = block.work.decisions(start, end)
             self.end_state = end
             self.first_block = 0
 
-        # best state and survivor, stages 11 and 12
+        # best state and survivor, stages 12 and 13
+        if old_valid[12]:
+            self.best[13] = self.best[12]
+            self.pick[13] = self.pick[12]
         if old_valid[11]:
-            self.best[2] = self.best[1]
-            self.pick[2] = self.pick[1]
-        if old_valid[10]:
-            self.best[1], self.pick[1] = self.best_and_pick()
+            self.best[12], self.pick[12] = self.best_and_pick()
 
-        # state-metric update, stage 10
+        # state-metric update, stage 11
         if in_reset:
             self.metrics = [0, 0, 0, 0]
-        elif old_valid[9]:
-            root = old_blocks[9].work.root
+        elif old_valid[10]:
+            root = old_blocks[10].work.root
             new_metrics = []
             new_survivors = []
             for c in range(4):
@@ -281,7 +281,7 @@ class MlseModel:
             old_blocks[1].work = Block(old_blocks[1].symbols, old_bank, self.segment_length, cache)
 
         # valid pipeline
-        for stage in range(19, 0, -1):
+        for stage in range(20, 0, -1):
             self.valid[stage] = 0 if in_reset else old_valid[stage - 1]
             self.blocks[stage] = old_blocks[stage - 1]
 

@@ -5,17 +5,17 @@ module mlse_argmin_lines #(
 ) (
   input  logic             clk,
   input  logic             scan_en,
-  input  logic [16:5]      valid,
+  input  logic [17:5]      valid,
   input  logic [WIDTH-1:0] stage5,
-  output logic [WIDTH-1:0] stage17
+  output logic [WIDTH-1:0] stage18
 );
 
-  logic [WIDTH-1:0] line [5:17];
+  logic [WIDTH-1:0] line [5:18];
 
   assign line[5] = stage5;
 
-  // hold each block's argmins until its resolve at stage 18
-  for (genvar stage = 6; stage <= 17; stage++) begin : g_stage
+  // hold each block's argmins until its resolve at stage 19
+  for (genvar stage = 6; stage <= 18; stage++) begin : g_stage
     mlse_stage_register #(.WIDTH(WIDTH)) u_stage (
       .clk     (clk),
       .enable  (valid[stage-1]),
@@ -25,6 +25,6 @@ module mlse_argmin_lines #(
     );
   end
 
-  assign stage17 = line[17];
+  assign stage18 = line[18];
 
 endmodule

@@ -4,7 +4,7 @@ module mlse_boundary_states (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic [12:10] valid,
+  input  logic [13:11] valid,
   input  logic [27:0] metrics,
   input  logic [7:0]  survivors,
   output logic [1:0]  start_state,
@@ -13,10 +13,10 @@ module mlse_boundary_states (
 
   logic [1:0] best;
   logic [1:0] pick;
-  logic [1:0] best_stage11;
-  logic [1:0] pick_stage11;
   logic [1:0] best_stage12;
   logic [1:0] pick_stage12;
+  logic [1:0] best_stage13;
+  logic [1:0] pick_stage13;
   logic [1:0] decided_end;
   logic       first_block;
   logic       gated_clk;
@@ -43,40 +43,40 @@ module mlse_boundary_states (
 
   assign pick = survivors[2*best +: 2];
 
-  // stage 11 and 12: best state and its survivor
-  mlse_stage_register #(.WIDTH(4)) u_stage11 (
-    .clk     (clk),
-    .enable  (valid[10]),
-    .scan_en (scan_en),
-    .d       ({best, pick}),
-    .q       ({best_stage11, pick_stage11})
-  );
-
+  // stage 12 and 13: best state and its survivor
   mlse_stage_register #(.WIDTH(4)) u_stage12 (
     .clk     (clk),
     .enable  (valid[11]),
     .scan_en (scan_en),
-    .d       ({best_stage11, pick_stage11}),
+    .d       ({best, pick}),
     .q       ({best_stage12, pick_stage12})
+  );
+
+  mlse_stage_register #(.WIDTH(4)) u_stage13 (
+    .clk     (clk),
+    .enable  (valid[12]),
+    .scan_en (scan_en),
+    .d       ({best_stage12, pick_stage12}),
+    .q       ({best_stage13, pick_stage13})
   );
 
   // Look past one idle slot: the first valid block of the next two slots
   // decides the end state, and its own metrics are still in place when it
   // is the second.
   always_comb begin
-    if (valid[11]) begin
-      decided_end = pick_stage11;
-    end else if (valid[10]) begin
+    if (valid[12]) begin
+      decided_end = pick_stage12;
+    end else if (valid[11]) begin
       decided_end = pick;
     end else begin
-      decided_end = best_stage12;
+      decided_end = best_stage13;
     end
   end
 
-  // stage 13: the block's start and end states
+  // stage 14: the block's start and end states
   mlse_clock_gate u_gate (
     .clk         (clk),
-    .enable      (valid[12] | reset),
+    .enable      (valid[13] | reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -87,7 +87,7 @@ module mlse_boundary_states (
       end_state <= 2'd0;
       first_block <= 1'b1;
     end else begin
-      start_state <= first_block ? pick_stage12 : end_state;
+      start_state <= first_block ? pick_stage13 : end_state;
       end_state <= decided_end;
       first_block <= 1'b0;
     end

@@ -3,8 +3,7 @@
 module mlse_minplus #(
   parameter int LEFT_BITS = 7,
   parameter int RIGHT_BITS = 7,
-  parameter int WIDTH = 7,
-  parameter bit MODULO = 1'b1
+  parameter int WIDTH = 7
 ) (
   input  logic [16*LEFT_BITS-1:0]  left,
   input  logic [16*RIGHT_BITS-1:0] right,
@@ -12,39 +11,44 @@ module mlse_minplus #(
   output logic [31:0]              choice
 );
 
-  // Modulo entries compare by the sign of their difference, which is exact
-  // while the two candidates differ by less than half the range.
-  function automatic logic is_less(logic [WIDTH-1:0] x, logic [WIDTH-1:0] y);
-    logic [WIDTH-1:0] difference;
-    difference = x - y;
-    if (MODULO) begin
-      return difference[WIDTH-1];
-    end
-    return x < y;
-  endfunction
-
   for (genvar a = 0; a < 4; a++) begin : g_row
     for (genvar c = 0; c < 4; c++) begin : g_column
+      logic [6:0]       left_term [4];
+      logic [6:0]       right_term [4];
       logic [WIDTH-1:0] candidate [4];
-      logic [WIDTH-1:0] low_pair;
-      logic [WIDTH-1:0] high_pair;
-      logic             low_choice;
-      logic             high_choice;
-      logic             take_high;
+      logic [3:0][3:0]  later_less;
+      logic [3:0]       wins;
 
       // add the four paths through b
       for (genvar b = 0; b < 4; b++) begin : g_path
-        assign candidate[b] = WIDTH'(left[LEFT_BITS*(4*a+b) +: LEFT_BITS]) + WIDTH'(right[RIGHT_BITS*(4*b+c) +: RIGHT_BITS]);
+        assign left_term[b] = 7'(left[LEFT_BITS*(4*a+b) +: LEFT_BITS]);
+        assign right_term[b] = 7'(right[RIGHT_BITS*(4*b+c) +: RIGHT_BITS]);
+        assign candidate[b] = WIDTH'(left_term[b] + right_term[b]);
       end
 
-      // pick the smallest, ties to the lower b
-      assign low_choice = is_less(candidate[1], candidate[0]);
-      assign high_choice = is_less(candidate[3], candidate[2]);
-      assign low_pair = low_choice ? candidate[1] : candidate[0];
-      assign high_pair = high_choice ? candidate[3] : candidate[2];
-      assign take_high = is_less(high_pair, low_pair);
-      assign product[WIDTH*(4*a+c) +: WIDTH] = take_high ? high_pair : low_pair;
-      assign choice[2*(4*a+c) +: 2] = take_high ? {1'b1, high_choice} : {1'b0, low_choice};
+      // Compare every pair straight from the four terms, so that no sum sits
+      // ahead of a comparison. Candidates differ by at most 62, so the sign
+      // of their 7-bit difference orders them, modulo entries included.
+      for (genvar low = 0; low < 3; low++) begin : g_low
+        for (genvar high = low + 1; high < 4; high++) begin : g_high
+          logic [6:0] difference;
+
+          assign difference = left_term[high] + right_term[high] - left_term[low] - right_term[low];
+          assign later_less[low][high] = difference[6];
+        end
+      end
+
+      // the smallest wins, ties to the lower b
+      assign wins[0] = ~later_less[0][1] & ~later_less[0][2] & ~later_less[0][3];
+      assign wins[1] = later_less[0][1] & ~later_less[1][2] & ~later_less[1][3];
+      assign wins[2] = later_less[0][2] & later_less[1][2] & ~later_less[2][3];
+      assign wins[3] = later_less[0][3] & later_less[1][3] & later_less[2][3];
+
+      assign product[WIDTH*(4*a+c) +: WIDTH] = ({WIDTH{wins[0]}} & candidate[0])
+                                             | ({WIDTH{wins[1]}} & candidate[1])
+                                             | ({WIDTH{wins[2]}} & candidate[2])
+                                             | ({WIDTH{wins[3]}} & candidate[3]);
+      assign choice[2*(4*a+c) +: 2] = {wins[2] | wins[3], wins[1] | wins[3]};
     end
   end
 

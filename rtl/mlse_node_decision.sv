@@ -25,7 +25,7 @@ module mlse_node_decision (
   output logic [1:0]  segment_end
 );
 
-  logic [31:0] choice_line [0:10];
+  logic [31:0] choice_line [0:11];
   logic [31:0] choice_tap;
   logic [1:0]  left_state;
   logic [1:0]  right_state;
@@ -39,20 +39,22 @@ module mlse_node_decision (
   assign choice_line[0] = node_choice;
 
   // hold the node argmins; the line moves with the node's own level
-  for (genvar index = 1; index <= 10; index++) begin : g_line
+  for (genvar index = 1; index <= 11; index++) begin : g_line
+    localparam int ROOT_VALID = (9 + index > 18) ? 18 : 9 + index;
+
     mlse_stage_register #(.WIDTH(32)) u_stage (
       .clk     (clk),
-      .enable  (|(level & {valid[8+index], valid[7+index], valid[6+index], valid[5+index]})),
+      .enable  (|(level & {valid[ROOT_VALID], valid[7+index], valid[6+index], valid[5+index]})),
       .scan_en (scan_en),
       .d       (choice_line[index-1]),
       .q       (choice_line[index])
     );
   end
 
-  // level l reads its argmins at stage 17 - l
-  assign choice_tap = ({32{level[0]}} & choice_line[10])
-                    | ({32{level[1]}} & choice_line[8])
-                    | ({32{level[2]}} & choice_line[6])
+  // level l reads its argmins at stage 18 - l
+  assign choice_tap = ({32{level[0]}} & choice_line[11])
+                    | ({32{level[1]}} & choice_line[9])
+                    | ({32{level[2]}} & choice_line[7])
                     | ({32{level[3]}} & choice_line[4]);
 
   // read the boundary slots from the bus that comes from their source
@@ -73,10 +75,10 @@ module mlse_node_decision (
     .delayed (right_delayed)
   );
 
-  // decide this tile's end state at stage 18 - l
+  // decide this tile's end state at stage 19 - l
   mlse_stage_register #(.WIDTH(2)) u_decision_stage (
     .clk     (clk),
-    .enable  (|(level & {valid[13], valid[14], valid[15], valid[16]})),
+    .enable  (|(level & {valid[14], valid[15], valid[16], valid[17]})),
     .scan_en (scan_en),
     .d       (choice_tap[2*{left_delayed, right_delayed} +: 2]),
     .q       (decision)

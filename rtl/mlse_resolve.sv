@@ -13,37 +13,47 @@ module mlse_resolve #(
   output logic [4*PAIRS-1:0]    dec_data
 );
 
-  logic [1:0]         pair_edge [0:PAIRS];
-  logic [1:0]         middle_state;
-  logic [1:0]         first_state;
+  logic [4*PAIRS-1:0] path [16];
   logic [4*PAIRS-1:0] decisions;
 
   function automatic logic [1:0] pick(logic [31:0] choice, logic [1:0] row, logic [1:0] column);
     return choice[2*{row, column} +: 2];
   endfunction
 
-  assign pair_edge[0] = segment_start;
-  assign pair_edge[1] = first_state;
-  assign pair_edge[2] = middle_state;
-  assign pair_edge[PAIRS] = segment_end;
+  // Trace the segment for all sixteen pairs of start and end states from the
+  // held argmins, so that the late boundary states only select a result.
+  for (genvar start = 0; start < 4; start++) begin : g_start
+    for (genvar finish = 0; finish < 4; finish++) begin : g_end
+      logic [1:0] pair_edge [0:PAIRS];
+      logic [1:0] middle_state;
+      logic [1:0] first_state;
 
-  // states between the pairs, from the segment argmins down
-  if (PAIRS == 3) begin : g_six
-    assign middle_state = pick(arguments[128 +: 32], segment_start, segment_end);
-    assign first_state = pick(arguments[96 +: 32], segment_start, middle_state);
-  end else begin : g_eight
-    assign middle_state = pick(arguments[192 +: 32], segment_start, segment_end);
-    assign first_state = pick(arguments[128 +: 32], segment_start, middle_state);
-    assign pair_edge[3] = pick(arguments[160 +: 32], middle_state, segment_end);
+      assign pair_edge[0] = 2'(start);
+      assign pair_edge[1] = first_state;
+      assign pair_edge[2] = middle_state;
+      assign pair_edge[PAIRS] = 2'(finish);
+
+      // states between the pairs, from the segment argmins down
+      if (PAIRS == 3) begin : g_six
+        assign middle_state = pick(arguments[128 +: 32], 2'(start), 2'(finish));
+        assign first_state = pick(arguments[96 +: 32], 2'(start), middle_state);
+      end else begin : g_eight
+        assign middle_state = pick(arguments[192 +: 32], 2'(start), 2'(finish));
+        assign first_state = pick(arguments[128 +: 32], 2'(start), middle_state);
+        assign pair_edge[3] = pick(arguments[160 +: 32], middle_state, 2'(finish));
+      end
+
+      // the middle symbol of each pair, then its end state
+      for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+        assign path[4*start+finish][4*pair +: 2] = pick(arguments[32*pair +: 32], pair_edge[pair], pair_edge[pair+1]);
+        assign path[4*start+finish][4*pair+2 +: 2] = pair_edge[pair+1];
+      end
+    end
   end
 
-  // the middle symbol of each pair, then its end state
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    assign decisions[4*pair +: 2] = pick(arguments[32*pair +: 32], pair_edge[pair], pair_edge[pair+1]);
-    assign decisions[4*pair+2 +: 2] = pair_edge[pair+1];
-  end
+  assign decisions = path[{segment_start, segment_end}];
 
-  // stage 18: decision register
+  // stage 19: decision register
   mlse_stage_register #(.WIDTH(4 * PAIRS)) u_decision_stage (
     .clk     (clk),
     .enable  (valid),

@@ -52,7 +52,7 @@ module mlse_segment_front #(
 
   // stage 3: pair products
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    mlse_minplus #(.LEFT_BITS(5), .RIGHT_BITS(5), .WIDTH(6), .MODULO(1'b0)) u_product (
+    mlse_minplus #(.LEFT_BITS(5), .RIGHT_BITS(5), .WIDTH(6)) u_product (
       .left    (metrics[160*pair +: 80]),
       .right   (metrics[160*pair+80 +: 80]),
       .product (pair_matrix_next[96*pair +: 96]),

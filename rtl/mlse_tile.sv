@@ -107,7 +107,7 @@ module mlse_tile
     .level           (level),
     .drive_eastbound (drive_eastbound),
     .drive_westbound (drive_westbound),
-    .valid           (valid[8:5]),
+    .valid           (valid[9:5]),
     .segment_matrix  (segment_matrix),
     .west_lane_in    (west_lane_in),
     .east_lane_in    (east_lane_in),
@@ -144,15 +144,15 @@ module mlse_tile
   mlse_argmin_lines #(.WIDTH(ARG_BITS)) u_lines (
     .clk     (clk),
     .scan_en (scan_en),
-    .valid   (valid[16:5]),
+    .valid   (valid[17:5]),
     .stage5  (arguments),
-    .stage17 (late_arguments)
+    .stage18 (late_arguments)
   );
 
   mlse_resolve #(.PAIRS(PAIRS)) u_resolve (
     .clk           (clk),
     .scan_en       (scan_en),
-    .valid         (valid[17]),
+    .valid         (valid[18]),
     .arguments     (late_arguments),
     .segment_start (segment_start),
     .segment_end   (segment_end),

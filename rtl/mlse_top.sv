@@ -22,7 +22,7 @@ module mlse_top
   logic                        sync_rst_n;
   logic                        internal_rst_n;
   logic                        reset;
-  logic [18:0]                 valid;
+  logic [19:0]                 valid;
   logic                        packet_valid;
   logic                        cfg_we;
   logic [95:0]                 cfg_level;
@@ -62,7 +62,7 @@ module mlse_top
       valid <= '0;
       packet_valid <= 1'b0;
     end else begin
-      valid <= {valid[17:0], eq_valid};
+      valid <= {valid[18:0], eq_valid};
       packet_valid <= eq_cfg & ~eq_valid;
     end
   end
@@ -159,12 +159,12 @@ module mlse_top
     end
   end
 
-  // root matrix leaves tile 7 on its level 3 east lane
+  // root matrix leaves tile 7 on its level 3 east lane at stage 10
   mlse_state_metrics u_metrics (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .valid        (valid[9]),
+    .valid        (valid[10]),
     .block_matrix (eastbound_out[7][2*LANE_BITS +: LANE_BITS]),
     .metrics      (metrics),
     .survivors    (survivors)
@@ -174,7 +174,7 @@ module mlse_top
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .valid       (valid[12:10]),
+    .valid       (valid[13:11]),
     .metrics     (metrics),
     .survivors   (survivors),
     .start_state (start_state),
@@ -191,7 +191,7 @@ module mlse_top
   end
 
   // decisions change only with fec_valid, so a block lost to reset never shows
-  assign deliver = valid[18] & ~reset;
+  assign deliver = valid[19] & ~reset;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_output
     mlse_output_slice #(.WIDTH(DECISION_WIDTH)) u_slice (

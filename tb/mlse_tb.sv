@@ -5,7 +5,7 @@ module mlse_tb;
   timeprecision 1ps;
 
   localparam int SEGMENT_LENGTH = mlse_pkg::SEGMENT_LENGTH;
-  localparam int LATENCY = 19;
+  localparam int LATENCY = 20;
   localparam int DECISIONS = 96;
   localparam int VECTOR_DEPTH = 8192;
   localparam int ERROR_LIMIT = 5;
