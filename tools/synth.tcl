@@ -56,6 +56,12 @@ set period_options {}
 if {$sdc ne "" && [file exists $sdc]} {
   puts "synth: constraints $sdc"
   read_sdc -read_dir $env(SYNTH_SDC_READ_DIR) $sdc
+
+  # Take the clock as ideal
+  # The constraints count port delays from the registers' mean clock arrival.
+  # Without a latency the estimate counts them from the clock pin instead and
+  # hands every port path the depth of its own tree estimate as spare time.
+  set_clock_latency 0 [all_clocks]
 } else {
   flow_warning "no constraints at '$sdc'; timing against a bare $env(SYNTH_PERIOD) ps clock"
   set period_options [list -period $env(SYNTH_PERIOD)]
@@ -69,7 +75,7 @@ if {[llength $gates] > 0} {
 }
 
 # Build the netlist
-synthesize {*}$period_options -stages $out_dir/stages
+synthesize {*}$period_options -effort high -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/$top.v
@@ -77,6 +83,7 @@ report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 20 -format full > $out_dir/paths.rpt
+report_checks -path_count 1000 -format end > $out_dir/endpoints.rpt
 
 # Write the equivalence reference
 file mkdir $out_dir/reference

@@ -65,9 +65,12 @@ synth-counts: $(SYNTH_COUNT_NETLISTS)
 # The checker refuses inputs in its working folder and paths through links,
 # so the job runs in the resolved folder with every input copied into in/.
 # EQCHECK_SCAN=1 holds scan_en at 0 and drops scan_out from both designs.
+# EQCHECK_GOLDEN_X=dont_care lets any value pass where the RTL leaves one open,
+# which the reference's findings list as x.
 NETLIST ?= $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
 EQCHECK_SCAN ?= 0
 EQCHECK_BUDGET_S ?= 1800
+EQCHECK_GOLDEN_X ?= free
 TILE_EQCHECK_DIR = build/mlse_tile/eqcheck
 TILE_SYNTH_DIR = $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))
 ASAP7_SS_LVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
@@ -93,13 +96,11 @@ else
 	cp $(TILE_SYNTH_DIR)/reference/findings.txt $(TILE_EQCHECK_DIR)/findings.txt
 	cp $(NETLIST) $(TILE_EQCHECK_DIR)/in/mlse_tile.v
 endif
-	@golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(TILE_EQCHECK_DIR)/findings.txt; then \
-	  golden_x=dont_care; \
-	  echo "eqcheck: the reference holds values that the RTL leaves open, so any value passes there:"; \
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(TILE_EQCHECK_DIR)/findings.txt; then \
+	  echo "eqcheck: note, the reference holds values that the RTL leaves open:"; \
 	  grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(TILE_EQCHECK_DIR)/findings.txt; \
-	fi; \
-	{ \
+	fi
+	@{ \
 	  echo "input_paths:"; \
 	  echo "  - ['in/mlse_tile.ref.v', 'in/mlse_tile.ref.v.boxes']"; \
 	  echo "  - ['in/mlse_tile.v', 'in/mlse_tile.ref.v.boxes']"; \
@@ -108,7 +109,7 @@ endif
 	  libs=$$(printf "'%s', " $(ASAP7_SS_LVT_LIBS)); \
 	  echo "liberty_files: [$${libs%, }]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: $(EQCHECK_GOLDEN_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/stages']"; \
