@@ -1,0 +1,91 @@
+# Tile place and route
+
+PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+
+TILE_CONFIG := $(PNR_PROJECT)/flow/mlse_tile/config.mk
+TILE_BUILD := $(PNR_PROJECT)/build/mlse_tile
+TILE_FLOW := $(TILE_BUILD)/flow
+TILE_RESULTS := $(TILE_FLOW)/results/asap7/mlse_tile/base
+TILE_REPORTS := $(TILE_FLOW)/reports/asap7/mlse_tile/base
+TILE_NETLIST := $(TILE_BUILD)/synth/mlse_tile.v
+TILE_SDC := $(PNR_PROJECT)/constraints/mlse_tile.sdc
+TILE_VIEWS := $(TILE_BUILD)/views
+
+# Clock tree options of the router
+# Its tree builder spends skew on data paths unless bounded; 60 ps leaves 20
+# of the 80 ps target for routing.
+TILE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+
+# Stock flow on the router's executable, at a fixed thread count
+# Repair goes on past the worst path and closes the paths within reach.
+TILE_CLOSE_REACHABLE ?= 1
+TILE_ORFS = PNR_CLOSE_REACHABLE=$(TILE_CLOSE_REACHABLE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PNR_THREADS) \
+  SKIP_REPORT_METRICS=1 \
+  CTS_ARGS="$(TILE_CTS_ARGS)"
+
+# One session of the router on a script of the flow
+TILE_SESSION = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
+
+.PHONY: tile-place tile-cts tile-grt tile-route tile-timing tile-views tile-check
+
+# Netlist and constraints, handed to the flow as its synthesis results
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+
+# Floorplan, scan swap, pins, global placement, stitch, repair and detailed placement
+tile-place: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_ORFS) do-1_synth do-floorplan do-place
+	STAGE_DB=$(TILE_RESULTS)/3_place.odb STAGE_DEF=$(TILE_FLOW)/placed.def \
+	  $(TILE_SESSION) $(PNR_PROJECT)/flow/common/write_def.tcl
+
+# Clock tree and global route from the placed tile
+tile-cts:
+	$(TILE_ORFS) do-cts
+
+tile-grt:
+	$(TILE_ORFS) do-grt
+
+# Detailed route from the global route, and a DEF of the routed tile
+tile-route:
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_DB=$(TILE_RESULTS)/5_route.odb STAGE_DEF=$(TILE_FLOW)/routed.def \
+	  $(TILE_SESSION) $(PNR_PROJECT)/flow/common/write_def.tcl
+
+# Timing of a stage in both modes at one corner
+TILE_STAGE ?= 3_place
+TILE_CORNER ?= ss
+tile-timing:
+	mkdir -p $(TILE_REPORTS)
+	for mode in func shift; do \
+	  TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb TILE_MODE=$$mode TILE_CORNER=$(TILE_CORNER) TILE_SDC=$(TILE_SDC) \
+	  TILE_REPORT=$(TILE_REPORTS)/timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER).rpt \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER) || exit 1; \
+	done
+
+# Abstract and timing views, one corner a session
+TILE_VIEW_STAGE ?= 3_place
+tile-views:
+	mkdir -p $(TILE_VIEWS)
+	for corner in ss tt ff; do \
+	  TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$$corner \
+	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(TILE_VIEWS) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Floorplan and scan rules on the placed tile
+tile-check:
+	python3 $(PNR_PROJECT)/scripts/check_floorplan.py \
+	  --def $(TILE_FLOW)/placed.def --config $(TILE_CONFIG) --netlist $(TILE_RESULTS)/1_2_yosys.v
