@@ -1,0 +1,50 @@
+# Tile flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+export FLOW_COMMON = $(PROJECT_DIR)/flow/common
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = mlse_tile
+export DESIGN_NICKNAME = mlse_tile
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mlse_tile/synth/mlse_tile.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mlse_tile.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# Build folder
+export WORK_HOME = $(PROJECT_DIR)/build/mlse_tile/flow
+
+# Libraries and corners
+# The netlist is LVT, which also gives the flops and the clock tree. Repair may
+# move cells on failing paths to SLVT. It sees the slow and the fast corner.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+export TILE_UTILIZATION = 57
+export TILE_ASPECT = 5
+export TILE_CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
