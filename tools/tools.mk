@@ -8,8 +8,9 @@ TOOL_THREADS ?= 8
 PYTHON ?= python3
 
 SEGMENT_LENGTH ?= 6
-TILE_SDC ?= constraints/mlse_tile.sdc
-TOP_SDC ?= constraints/mlse_top.sdc
+SYNTH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SYNTH_TILE_SDC ?= $(SYNTH_ROOT)/constraints/mlse_tile.sdc
+SYNTH_TOP_SDC ?= $(SYNTH_ROOT)/constraints/mlse_top.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 # Clock used only while a level has no constraints yet
@@ -17,19 +18,20 @@ SYNTH_FALLBACK_PERIOD_PS ?= 889
 
 # Segment-length variants
 # The default length builds into synth/, any other into synth-slN/.
-synth_dir = build/$(1)/synth$(if $(filter 6,$(2)),,-sl$(2))
+synth_dir = $(SYNTH_ROOT)/build/$(1)/synth$(if $(filter 6,$(2)),,-sl$(2))
 synth_defines = $(if $(filter 6,$(1)),,MLSE_SEGMENT_LENGTH=$(1))
 
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_RTL_FILES := $(addprefix $(SYNTH_ROOT)/,$(shell cd $(SYNTH_ROOT) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 
 # Synthesis of one level at one segment length
 # Arguments: level, segment length, constraints, black boxes.
 define synth_rule
-$(call synth_dir,$(1),$(2))/$(1).v: design.json $$(DESIGN_FILES) tools/synth.tcl $$(wildcard $(3))
+$(call synth_dir,$(1),$(2))/$(1).v: $(SYNTH_ROOT)/design.json $$(SYNTH_RTL_FILES) $(SYNTH_ROOT)/tools/synth.tcl $$(wildcard $(3))
 	@echo "synth: $(1) at segment length $(2)"
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $$(@D)/files.f
+	cd $(SYNTH_ROOT) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $$(@D)/files.f
+	cd $(SYNTH_ROOT) && \
 	SYNTH_TOP=$(1) \
 	SYNTH_OUT_DIR=$$(@D) \
 	SYNTH_FILE_LIST=$$(@D)/files.f \
@@ -39,13 +41,13 @@ $(call synth_dir,$(1),$(2))/$(1).v: design.json $$(DESIGN_FILES) tools/synth.tcl
 	SYNTH_SDC_READ_DIR=$(SDC_HELPER_DIR) \
 	SYNTH_PERIOD=$(SYNTH_FALLBACK_PERIOD_PS) \
 	SYNTH_THREADS=$(TOOL_THREADS) \
-	$(SYNTH_EXE) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+	$(SYNTH_EXE) $(SYNTH_ROOT)/tools/synth.tcl > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; rm -f $$@; exit 1; }
 	@grep -E '^synth:|^Warning: no constraints|FLOW-04[02]' $$(@D)/synth.log
 endef
 
-$(foreach length,6 8,$(eval $(call synth_rule,mlse_tile,$(length),$(TILE_SDC),)))
-$(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(TOP_SDC),mlse_tile)))
+$(foreach length,6 8,$(eval $(call synth_rule,mlse_tile,$(length),$(SYNTH_TILE_SDC),)))
+$(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(SYNTH_TOP_SDC),mlse_tile)))
 
 .PHONY: synth-tile synth-top synth-counts eqcheck-tile
 
@@ -59,7 +61,7 @@ SYNTH_COUNT_NETLISTS = $(foreach length,6 8,$(call synth_dir,mlse_tile,$(length)
 .NOTPARALLEL: synth-counts
 
 synth-counts: $(SYNTH_COUNT_NETLISTS)
-	$(PYTHON) tools/synth_counts.py $(foreach length,6 8,$(length):$(call synth_dir,mlse_tile,$(length)):$(call synth_dir,mlse_top,$(length)))
+	$(PYTHON) $(SYNTH_ROOT)/tools/synth_counts.py $(foreach length,6 8,$(length):$(call synth_dir,mlse_tile,$(length)):$(call synth_dir,mlse_top,$(length)))
 
 # Equivalence of a tile netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
@@ -71,7 +73,7 @@ NETLIST ?= $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
 EQCHECK_SCAN ?= 0
 EQCHECK_BUDGET_S ?= 1800
 EQCHECK_GOLDEN_X ?= free
-TILE_EQCHECK_DIR = build/mlse_tile/eqcheck
+TILE_EQCHECK_DIR = $(SYNTH_ROOT)/build/mlse_tile/eqcheck
 TILE_SYNTH_DIR = $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))
 ASAP7_SS_LVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
 
@@ -82,14 +84,14 @@ eqcheck-tile: $(TILE_SYNTH_DIR)/mlse_tile.v
 	mkdir -p $(TILE_EQCHECK_DIR)/in
 	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_EQCHECK_DIR)/in/stages
 ifeq ($(EQCHECK_SCAN),1)
-	$(SYNTH_EXE) ref --top mlse_tile --threads $(TOOL_THREADS) \
+	cd $(SYNTH_ROOT) && $(SYNTH_EXE) ref --top mlse_tile --threads $(TOOL_THREADS) \
 	  $(addprefix --lib ,$(ASAP7_SS_LVT_LIBS)) \
 	  $(addprefix -D ,$(call synth_defines,$(SEGMENT_LENGTH))) \
 	  --remove-port scan_out \
 	  --findings $(TILE_EQCHECK_DIR)/findings.txt \
 	  -o $(TILE_EQCHECK_DIR)/in/mlse_tile.ref.v \
 	  -f $(TILE_SYNTH_DIR)/files.f
-	$(PYTHON) tools/remove_ports.py --top mlse_tile --port scan_out \
+	$(PYTHON) $(SYNTH_ROOT)/tools/remove_ports.py --top mlse_tile --port scan_out \
 	  $(NETLIST) $(TILE_EQCHECK_DIR)/in/mlse_tile.v
 else
 	cp $(TILE_SYNTH_DIR)/reference/mlse_tile.ref.v $(TILE_SYNTH_DIR)/reference/mlse_tile.ref.v.boxes $(TILE_EQCHECK_DIR)/in/
