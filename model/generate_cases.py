@@ -230,6 +230,9 @@ def case_extremes(rng):
             stream.block([rng.choice((-32, 31, 0, -1, 1)) for _ in range(BLOCK_SYMBOLS)])
         for value in (-32, 31, 0):
             stream.block([value] * BLOCK_SYMBOLS)
+        # every sample value against every level, so that each error size occurs
+        for offset in range(64):
+            stream.block([(index * 5 + offset) % 64 - 32 for index in range(BLOCK_SYMBOLS)])
     # long run of large errors so that the metrics wrap many times
     stream.packet(make_packet(cursor_targets(5, 1)))
     for _ in range(60):
