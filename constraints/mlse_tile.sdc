@@ -44,15 +44,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lanes
-set_input_delay {*}$outside -max 320 [get_ports {west_lane_in* east_lane_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {west_lane_in* east_lane_in*}]
-set_output_delay {*}$outside -max 480 [get_ports {west_lane_out* east_lane_out*}]
+# The earliest lane or slot change is a neighbour's node register, clock to
+# output and its output buffer, at least 20 ps after the mean arrival even with
+# the two tiles' clock pins 20 ps apart; zero would ask for hold buffers that no
+# real path needs.
+set_input_delay {*}$outside -max 240 [get_ports {west_lane_in* east_lane_in*}]
+set_input_delay {*}$outside -min 20 [get_ports {west_lane_in* east_lane_in*}]
+set_output_delay {*}$outside -max 500 [get_ports {west_lane_out* east_lane_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_lane_out* east_lane_out*}]
 
 # Boundary buses
-set_input_delay {*}$outside -max 560 [get_ports {west_slot_in* east_slot_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {west_slot_in* east_slot_in*}]
-set_output_delay {*}$outside -max 240 [get_ports {west_slot_out* east_slot_out*}]
+set_input_delay {*}$outside -max 450 [get_ports {west_slot_in* east_slot_in*}]
+set_input_delay {*}$outside -min 20 [get_ports {west_slot_in* east_slot_in*}]
+set_output_delay {*}$outside -max 290 [get_ports {west_slot_out* east_slot_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_slot_out* east_slot_out*}]
 
 # Symbols

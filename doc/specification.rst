@@ -367,8 +367,10 @@ ps. With the root's product in the same cycle, as the first plan had it, the
 level 3 path would have been 120 + 180 + 560 + 20 = 880 ps, over the 862 ps.
 The top's timing with the tile's Liberty models judges the real composed
 paths. The boundary buses use
-an input delay of 560 ps and an output delay of 240 ps, which leaves 62 ps for
-a passing slot and 302 ps from a pin to a register. The tile's other inputs
+an input delay of 450 ps and an output delay of 290 ps, which leaves 122 ps
+for a passing slot and 412 ps from a pin to a register. A slot read without
+delay crosses at most three tiles (slot 7 into tile 3), about 100 + 3 x 60 +
+150 ps and 20 ps of channels, 450 ps. The tile's other inputs
 come from registers in the top's bands: symbols and valid with 150 ps, the
 configuration broadcast and reset with 400 ps, and the decisions leave with an
 output delay of 150 ps. ``tile_pos`` is tied at the top and is not timed.

@@ -8,27 +8,28 @@ module mlse_branch_metrics (
 
   for (genvar branch = 0; branch < 16; branch++) begin : g_branch
     logic [6:0] error;
-    logic [5:0] magnitude;
+    logic       near;
     logic [4:0] square;
 
-    // subtract in seven bits, then fold the sign
+    // subtract in seven bits
     assign error = {symbol[5], symbol} - {levels[6*branch+5], levels[6*branch +: 6]};
-    assign magnitude = error[6] ? 6'(-error) : error[5:0];
 
-    // squares from 6 up saturate at 31
+    // Errors from -5 to 5 square below 31; the rest saturate. The low four
+    // bits name the error within that window, so no magnitude is formed.
+    assign near = ((error[6:3] == 4'b0000) & (error[2:0] <= 3'd5)) | ((error[6:3] == 4'b1111) & (error[2:0] >= 3'd3));
+
     always_comb begin
-      case (magnitude)
-        6'd0: square = 5'd0;
-        6'd1: square = 5'd1;
-        6'd2: square = 5'd4;
-        6'd3: square = 5'd9;
-        6'd4: square = 5'd16;
-        6'd5: square = 5'd25;
-        default: square = 5'd31;
+      case (error[3:0])
+        4'd0: square = 5'd0;
+        4'd1, 4'd15: square = 5'd1;
+        4'd2, 4'd14: square = 5'd4;
+        4'd3, 4'd13: square = 5'd9;
+        4'd4, 4'd12: square = 5'd16;
+        default: square = 5'd25;
       endcase
     end
 
-    assign metrics[5*branch +: 5] = square;
+    assign metrics[5*branch +: 5] = near ? square : 5'd31;
   end
 
 endmodule

@@ -34,19 +34,19 @@ load_ff = 4
 
 [[timing.port]]
 name = "*_lane_in*"
-input_ns = [0.0, 0.320]
+input_ns = [0.020, 0.240]
 
 [[timing.port]]
 name = "*_lane_out*"
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "*_slot_in*"
-input_ns = [0.0, 0.560]
+input_ns = [0.020, 0.450]
 
 [[timing.port]]
 name = "*_slot_out*"
-output_ns = [0.0, 0.240]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = "sym_*"
