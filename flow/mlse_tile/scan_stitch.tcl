@@ -168,3 +168,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "Scan chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [$previous getName]"
 }
 puts [format "Scan chains: %d flops in %d chains, %.0f um between neighbours" $count $chains [expr {double($total_length) / $dbu}]]
+
+# Put the new buffers on the supplies
+global_connect
