@@ -18,8 +18,8 @@ on parallel Viterbi decoding by matrix operations, sections 2.1 to 2.3 (the
 min-plus product, its associativity, and the tree that replaces the path
 memory).
 
-The ports, registers and the cycle-by-cycle behaviour seen at the ports are in
-the interface description (:doc:`interface`). The bit-exact reference is the
+The ports, registers and the cycle-by-cycle behaviour seen at the ports are on
+the Interface page of this documentation. The bit-exact reference is the
 Python model in ``model/``.
 
 Trellis
@@ -210,7 +210,7 @@ Configuration
 A configuration packet arrives in an idle slot, with ``eq_cfg`` high and
 ``eq_valid`` low. Its fields sit in symbol slots 36 to 59 of ``eq_data``, above
 tiles 6 to 9, next to the decoder in the middle of the top's north band. The
-format, the check and the default levels are in :doc:`interface`. A well-formed
+format, the check and the default levels are on the Interface page. A well-formed
 packet writes all sixteen targets in every tile in the same cycle, and every
 block that arrives after the packet uses them. A malformed packet is dropped.
 
@@ -276,7 +276,7 @@ tile, which is therefore a synchronous input of the tile. While the internal
 reset is asserted, ``eq_valid`` and ``eq_cfg`` are ignored, ``fec_valid`` is 0,
 the blocks and packets in flight are dropped, the state metrics are zero, the
 boundary registers are cleared and the targets return to their defaults. The
-exact cycles are in :doc:`interface`.
+exact cycles are on the Interface page.
 
 Floorplan
 ---------
