@@ -101,10 +101,10 @@ def last_bench_line(lines):
     return ""
 
 
-def run_case(segment_length, folder, name, seed):
+def run_case(segment_length, folder, name, seed, cases):
     binary = folder / "obj" / "mlse_tb"
     # Let the bench's own error limit stop the run, and start every register from random bits
-    command = [str(binary), f"+test={name}", "+verilator+error+limit+100",
+    command = [str(binary), f"+test={name}", f"+cases={cases}", "+verilator+error+limit+100",
                "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+period_ns={PERIOD_NS}"]
     log = folder / f"{name}.log"
     started = time.monotonic()
@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--design", type=pathlib.Path, default=ROOT / "design.json")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "bench")
+    parser.add_argument("--cases", default="tests/cases", help="folder of the vector files")
     parser.add_argument("--no-build", action="store_true", help="run the binaries already built")
     args = parser.parse_args()
 
@@ -149,7 +150,7 @@ def main():
             continue
         total = 0.0
         for name in args.test or CASES:
-            ok, seconds = run_case(segment_length, folder, name, args.seed)
+            ok, seconds = run_case(segment_length, folder, name, args.seed, args.cases)
             total += seconds
             passed += ok
             failed += not ok

@@ -103,7 +103,7 @@ module mlse_tb;
     end
     finished = 1;
     $display("FIGURE cycles %0d", cycles_run);
-    if (test_name == "workload" && delivered_count > 0) begin
+    if (test_name == "workload" && cycles_run == lines && delivered_count > 0) begin
       window_ns = last_delivery_time - first_delivery_time + period_ps / 1000.0;
       throughput = delivered_count * DECISIONS / window_ns;
       $display("throughput window: edges %0d to %0d, %0d blocks delivered, %0.3f ns",
