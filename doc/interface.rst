@@ -15,7 +15,8 @@ Port            Dir    Width  Function
 clk             in     1      core clock, 1.125 GHz
 rst_n           in     1      asynchronous reset, active low
 scan_en         in     1      scan shift enable; 0 in functional mode
-scan_in         in     16     scan chain inputs, one for each tile
+scan_in         in     16     scan chain inputs, one for each tile (12 at
+                              segment length 8)
 scan_out        out    16     scan chain outputs
 eq_valid        in     1      a block of 96 symbols is on eq_data
 eq_cfg          in     1      a configuration packet is on eq_data

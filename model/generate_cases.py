@@ -117,6 +117,15 @@ def case_reset(rng):
     stream.packet(make_packet(cursor_targets(4, 1)))
     stream.reset(3)
     stream.idle(3)
+    for _ in range(20):
+        stream.block(channel.block())
+    # a packet at the last normal edge, then packets offered all through reset
+    stream.add(make_packet(cursor_targets(-6, -2)), cfg=1, rst_n=0)
+    for _ in range(4):
+        stream.add(make_packet(cursor_targets(-6, -2)), cfg=1, rst_n=0)
+    for _ in range(2):
+        stream.add(make_packet(cursor_targets(-6, -2)), cfg=1)
+    stream.idle(1)
     channel.targets = default_targets()
     for _ in range(30):
         stream.block(channel.block())
@@ -153,8 +162,8 @@ def case_packets(rng):
     # eq_valid and eq_cfg together carry a block
     for _ in range(4):
         stream.add(channel.block(), valid=1, cfg=1)
-    packet = make_packet(second)
-    stream.add(packet, valid=1, cfg=1)
+    # a well-formed packet of reversed polarity riding with eq_valid must not load
+    stream.add(make_packet(cursor_targets(-6, -2)), valid=1, cfg=1)
     for _ in range(10):
         stream.block(channel.block())
     # packet in the first accepted cycle after reset
@@ -271,6 +280,26 @@ def case_boundary(rng):
         for shift in range(4):
             symbols = [(index // 6 + shift + state * (index % 6 == 5)) % 4 for index in range(BLOCK_SYMBOLS)]
             stream.block(channel.block(symbols))
+    # With equal main cursor and postcursor, alternating symbols and their
+    # other phase give the same samples, so paths stay apart for whole blocks
+    # and every node's decision rests on its boundary states.
+    ambiguous = [[4 * (LEVELS[a] + LEVELS[b]) // 2 for b in range(4)] for a in range(4)]
+    stream.packet(make_packet(ambiguous))
+    stream.idle(1)
+    channel.targets = ambiguous
+    for index in range(24):
+        phase = index % 2
+        low, high = ((0, 3), (1, 2), (0, 2), (1, 3))[index % 4]
+        symbols = [(low, high)[(position + phase) % 2] for position in range(BLOCK_SYMBOLS)]
+        samples = channel.block(symbols)
+        if index % 3 == 0:
+            samples[rng.randrange(BLOCK_SYMBOLS)] += rng.choice((-1, 1))
+        stream.block(samples)
+        if index % 5 == 4:
+            stream.idle(1)
+    stream.packet(make_packet(targets))
+    stream.idle(1)
+    channel.targets = targets
     # a single strong error right at each boundary
     for boundary in range(16):
         samples = channel.block()
