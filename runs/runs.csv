@@ -3,3 +3,4 @@ tile-placement-1,c0069a0,mlse_tile,place,-14.4,-10513.8,,,,4032.2,SS func; ideal
 tile-placement-1,c0069a0,mlse_tile,cts,-49.1,-41443.2,3.4,,,,SS func on estimates; hold at FF; 3116 hold buffers
 tile-placement-1,c0069a0,mlse_tile,grt,-50.7,,,3,,,both corners in one session; overflow on M3 before repair
 tile-placement-1,c0069a0,mlse_tile,route,-26.5,-19542.5,-6.4,,0,4376.4,SS func extracted; only the 852 pass-through outputs fail; hold at FF
+top-placement-1,aa133e6,mlse_top,place,72.4,0.0,,,,677.1,SS func with the position-code cuts; as constrained -591.7; shift +898.3; 11.2% SLVT
