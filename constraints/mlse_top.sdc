@@ -26,21 +26,6 @@ if {$timing_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Row-end slots
-set tied_slot_pins {}
-set tile_count [llength [get_cells g_tile*]]
-foreach bit {0 1 32 33} {
-    for {set tile 1} {$tile <= 7} {incr tile} {
-        lappend tied_slot_pins [get_pins "g_tile\[$tile\].u_tile/west_slot_in\[$bit\]"]
-    }
-    for {set tile 8} {$tile <= $tile_count - 2} {incr tile} {
-        lappend tied_slot_pins [get_pins "g_tile\[$tile\].u_tile/east_slot_in\[$bit\]"]
-    }
-}
-# Hold slots -1 and 15 at 0 from the row-end ties to the middle of the row. No tile drives these two slots, so the
-# ties reach these pins unchanged, but the tiles' timing models have no function to carry the constant through.
-set_case_analysis 0 $tied_slot_pins
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -6,8 +6,9 @@ readings, by readers who had no part in the plan, each hunted one class of
 failure through the whole design: ordinary operation, limits and mode changes,
 and the budgets. Their findings are R1 to R18 below. A second reading of the
 plan and the requirements later added the four cases S1 to S4. Nothing in that
-second reading was run. The first synthesis of the tile then showed the case
-S5, which changed the pipeline, and the change was checked in the same way.
+second reading was run. The first synthesis of the tile and the first placed
+top then showed the cases S5 and S6, which changed the pipeline and the
+boundary buses, and each change was checked in the same way.
 
 Findings
 --------
@@ -63,8 +64,9 @@ decision of every block with the reference model.
        row end, and tile 14 read slot 15 from tile 15.
      - minor
      - A tile reads a slot from the bus that comes from the slot's source.
-       The top drives slots -1 and 15 into both buses between tiles 7 and 8,
-       and tile 15 drives no slot (specification, Lanes).
+       The top drives slots -1 and 15 into both buses between tiles 7 and 8
+       (at every tile since S6), and tile 15 drives no slot (specification,
+       Lanes).
      - Every case, and case boundary.
    * - R5
      - The plan stated a latency of 19 cycles, while its stage table gave 18.
@@ -253,6 +255,19 @@ decision of every block with the reference model.
        at every level and four cycles.
      - Every case, against the model with the new stages. Placed timing of
        the level 3 lane paths (planned, this pass).
+   * - S6
+     - With the tile's timing model made conditional on its position code,
+       the placed top still failed by 113 ps on slot 15. It left the top's
+       boundary register, entered the bus between tiles 7 and 8 and passed
+       tiles 8 to 14 (about 55 ps each) into the delay line of tile 15, in
+       one cycle.
+     - serious
+     - The top drives slots -1 and 15 into both buses at every tile, from
+       its boundary registers, over its own buffered wires (specification,
+       Lanes). The tiles are unchanged. Tile 15, which has no node, no longer
+       reads slot -1 through its decoder's default.
+     - Every case. Placed timing of the top with the tile's conditional
+       models (planned, this pass).
 
 Status of the covers
 --------------------

@@ -152,8 +152,9 @@ westbound inputs of tile 15 and the ``level3_east`` input of tile 8.
 
 Each boundary bus holds 17 slots of 2 bits, slot ``j`` (``j`` from -1 to 15)
 in bits ``2(j+1)+1`` to ``2(j+1)``. Tiles 0 to 14 drive slot ``k`` on both buses
-with their node decision. The top drives slots -1 and 15 into both buses in
-the channel between tiles 7 and 8. A tile reads a slot from the bus that comes
+with their node decision. The top drives slots -1 and 15 into both buses at
+every tile, from its boundary registers in the middle of the north band,
+because passed along the row they would cross up to eight tiles in one cycle. A tile reads a slot from the bus that comes
 from the slot's source: slots of tiles west of it from the eastbound bus, of
 tiles east of it from the westbound bus, and slots -1 and 15 from the westbound
 bus in tiles 0 to 7 and from the eastbound bus in tiles 8 to 15. The top ties

@@ -54,7 +54,9 @@ module mlse_position_decoder (
       4'd12: route = {5'd12, 1'b0, 3'd1, 5'd14, 1'b1, 3'd0, 1'b0, 3'd2, 3'd0};
       4'd13: route = {5'd12, 1'b0, 3'd0, 5'd16, 1'b0, 3'd2, 1'b0, 3'd0, 3'd1};
       4'd14: route = {5'd14, 1'b0, 3'd0, 5'd16, 1'b0, 3'd3, 1'b0, 3'd1, 3'd0};
-      default: route = {5'd0, 1'b0, 3'd0, 5'd0, 1'b0, 3'd0, 1'b0, 3'd0, 3'd4};
+      // Tile 15 has no node. Its unused boundary reads point at slot 15, which
+      // it reads anyway for its end state, so that no other slot reaches it.
+      default: route = {5'd16, 1'b0, 3'd0, 5'd16, 1'b0, 3'd0, 1'b0, 3'd0, 3'd4};
     endcase
   end
 

@@ -140,23 +140,26 @@ module mlse_top
     end
   end
 
-  // boundary buses; the top drives slots -1 and 15 between tiles 7 and 8
+  // Boundary buses. The top drives slots -1 and 15 into both buses at every
+  // tile: passed along the row they would cross up to eight tiles in a cycle.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_slot
+    logic [29:0] from_west;
+    logic [29:0] from_east;
+
     if (tile == 0) begin : g_west_end
-      assign east_slots_in[tile] = '0;
-    end else if (tile == 8) begin : g_east_inject
-      assign east_slots_in[tile] = {end_state, east_slots_out[tile-1][2 +: 30], start_state};
+      assign from_west = '0;
     end else begin : g_east
-      assign east_slots_in[tile] = east_slots_out[tile-1];
+      assign from_west = east_slots_out[tile-1][2 +: 30];
     end
 
     if (tile == TILES - 1) begin : g_east_end
-      assign west_slots_in[tile] = '0;
-    end else if (tile == 7) begin : g_west_inject
-      assign west_slots_in[tile] = {end_state, west_slots_out[tile+1][2 +: 30], start_state};
+      assign from_east = '0;
     end else begin : g_west
-      assign west_slots_in[tile] = west_slots_out[tile+1];
+      assign from_east = west_slots_out[tile+1][2 +: 30];
     end
+
+    assign east_slots_in[tile] = {end_state, from_west, start_state};
+    assign west_slots_in[tile] = {end_state, from_east, start_state};
   end
 
   // root matrix leaves tile 7 on its level 3 east lane at stage 10
