@@ -1,0 +1,60 @@
+# Szeged-MLSE build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/top.mk
+include tools/sim.mk
+include tools/ci.mk
+
+.PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
+
+help:
+	@echo "make cases      regenerate the testbench vectors from the model"
+	@echo "make bench      run the testbench at segment lengths 6 and 8"
+	@echo "make checks     four-state reset check"
+	@echo "make ci         what continuous integration runs"
+	@echo "make synth-tile, synth-top, synth-counts, tile-place, top-place"
+
+# Vectors from the reference model
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# Testbench at both segment lengths
+bench:
+	$(PYTHON) scripts/run_bench.py --build build/bench
+
+checks: reset-check
+
+# Function at both levels: sources, testbench and mutants
+ci-function-top:
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/tile-function
+
+# Tile through placement, with its rules and its proof against the RTL
+ci-layout:
+	$(MAKE) --no-print-directory synth-tile
+	$(MAKE) --no-print-directory tile-place
+	$(MAKE) --no-print-directory ci-tile-constraint-names
+	$(MAKE) --no-print-directory ci-tile-check-placed
+	$(MAKE) --no-print-directory tile-check
+	$(MAKE) --no-print-directory ci-tile-netlist
+	$(MAKE) --no-print-directory eqcheck-tile NETLIST=$(CI_TILE_NETLIST) EQCHECK_SCAN=1
+	$(MAKE) --no-print-directory ci-early-tile
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory ci-early-top
+
+# Constraints against the specification's limits, before routing
+ci-early-tile:
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE_FLOW)/placed.def -j $(SIGNOFF_JOBS) --out build/ci/tile-early
+
+ci-early-top:
+	$(SIGNOFF) run signoff/mlse_top.toml --early build/mlse_top/synth/mlse_top.v -j $(SIGNOFF_JOBS) --out build/ci/top-early
+
+ci:
+	$(PYTHON) scripts/ci.py
