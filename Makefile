@@ -29,6 +29,20 @@ bench:
 
 checks: reset-check
 
+# Tile views for the top, with the position conditions on the model's arcs
+TILE_TOP_VIEWS = build/mlse_tile/views-top
+
+.PHONY: tile-top-views
+tile-top-views: $(foreach corner,ss tt ff,$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib) $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds
+
+$(TILE_TOP_VIEWS)/mlse_tile_%.lib: build/mlse_tile/views/mlse_tile_%.lib scripts/liberty_conditions.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_conditions.py $< $@
+
+$(TILE_TOP_VIEWS)/mlse_tile.%: build/mlse_tile/views/mlse_tile.%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Function at both levels: sources, testbench and mutants
 ci-function-top:
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/top-function

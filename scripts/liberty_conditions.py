@@ -174,6 +174,9 @@ def main():
     parser.add_argument("target", type=pathlib.Path)
     args = parser.parse_args()
     print(f"liberty conditions: {args.source} -> {args.target}")
+    if re.search(r'when : "[^"]*tile_pos', args.source.read_text()):
+        print("liberty conditions: FAIL, the source already has position conditions")
+        return 1
     counts = annotate(args.source, args.target)
     print(f"liberty conditions: {counts['conditioned']} arcs conditioned on tile_pos, "
           f"{counts['never']} arcs that no position has dropped, {counts['kept']} arcs kept")

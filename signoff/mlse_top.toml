@@ -2,7 +2,7 @@ include = "signoff/mlse_top.limits.toml"
 design = "design.json"
 
 [vars]
-tile_views = "build/mlse_tile/views"
+tile_views = "build/mlse_tile/views-top"
 
 [files]
 synth = "build/mlse_top/synth/mlse_top.v"

@@ -243,5 +243,3 @@ for {set span 1} {$span <= $tile_count / 2} {incr span} {
 }
 fence $block north_middle $members $middle_x0 $tile_top $middle_x1 [$core yMax]
 
-# Cut the tile arcs that the position codes rule out, for every later stage
-source [file join [file dirname [info script]] position_arcs.tcl]

@@ -51,14 +51,12 @@ proc paths {title args} {
   report_checks -path_delay max -fields {fanout cap slew} -digits 1 {*}$args >> $::env(TOP_REPORT)
 }
 
-# Summarize, as constrained and with the arcs that the position codes rule out
+# Summarize
 set out [open $::env(TOP_REPORT) w]
 puts $out "Top timing: [file tail $::env(TOP_DB)], mode $mode, slow corner, tile models, placement parasitics"
 close $out
 summary "As constrained"
 paths "Worst path as constrained" -group_path_count 1 -path_group [get_property [lindex [all_clocks] 0] name]
-source [file join [file dirname [info script]] position_arcs.tcl]
-summary "Position codes applied"
 report_tns
 report_wns
 
