@@ -11,7 +11,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/mlse_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/mlse_top/base
 TOP_NETLIST ?= $(TOP_PROJECT)/build/mlse_top/synth/mlse_top.v
 TOP_SDC ?= $(TOP_PROJECT)/constraints/mlse_top.sdc
-TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/mlse_tile/views
+TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/mlse_tile/views-top
 
 # Settings of the router's own, stored in the database at the floorplan
 TOP_PNR_HOOKS = POST_FLOORPLAN_TCL=$(TOP_PROJECT)/tools/top_opt.tcl
