@@ -77,6 +77,9 @@ TILE_EQCHECK_DIR = $(SYNTH_ROOT)/build/mlse_tile/eqcheck
 TILE_SYNTH_DIR = $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))
 ASAP7_SS_LVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
 
+# A placed or routed netlist also holds the SLVT cells that repair chose
+ASAP7_SS_NETLIST_LIBS = $(ASAP7_SS_LVT_LIBS) $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*))
+
 eqcheck-tile: $(TILE_SYNTH_DIR)/mlse_tile.v
 	@echo "eqcheck: $(NETLIST) against the RTL"
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
@@ -108,7 +111,7 @@ endif
 	  echo "  - ['in/mlse_tile.v', 'in/mlse_tile.ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'mlse_tile'"; \
 	  echo "verilog_design2_top: 'mlse_tile'"; \
-	  libs=$$(printf "'%s', " $(ASAP7_SS_LVT_LIBS)); \
+	  libs=$$(printf "'%s', " $(ASAP7_SS_NETLIST_LIBS)); \
 	  echo "liberty_files: [$${libs%, }]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $(EQCHECK_GOLDEN_X)"; \
