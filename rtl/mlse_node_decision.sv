@@ -57,9 +57,21 @@ module mlse_node_decision (
                     | ({32{level[2]}} & choice_line[7])
                     | ({32{level[3]}} & choice_line[4]);
 
+  // one slot of a bus; codes past slot 15 read nothing
+  function automatic logic [1:0] slot_of(logic [33:0] bus, logic [4:0] slot);
+    logic [1:0] state;
+    state = 2'd0;
+    for (int index = 0; index < 17; index++) begin
+      if (slot == 5'(index)) begin
+        state = bus[2*index +: 2];
+      end
+    end
+    return state;
+  endfunction
+
   // read the boundary slots from the bus that comes from their source
-  assign left_state = left_from_east ? east_slot_in[2*left_slot +: 2] : west_slot_in[2*left_slot +: 2];
-  assign right_state = right_from_east ? east_slot_in[2*right_slot +: 2] : west_slot_in[2*right_slot +: 2];
+  assign left_state = left_from_east ? slot_of(east_slot_in, left_slot) : slot_of(west_slot_in, left_slot);
+  assign right_state = right_from_east ? slot_of(east_slot_in, right_slot) : slot_of(west_slot_in, right_slot);
 
   mlse_slot_delay u_left_delay (
     .clk     (clk),
@@ -80,7 +92,7 @@ module mlse_node_decision (
     .clk     (clk),
     .enable  (|(level & {valid[14], valid[15], valid[16], valid[17]})),
     .scan_en (scan_en),
-    .d       (choice_tap[2*{left_delayed, right_delayed} +: 2]),
+    .d       ({choice_tap[{left_delayed, right_delayed, 1'b1}], choice_tap[{left_delayed, right_delayed, 1'b0}]}),
     .q       (decision)
   );
 

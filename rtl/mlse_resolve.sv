@@ -17,7 +17,7 @@ module mlse_resolve #(
   logic [4*PAIRS-1:0] decisions;
 
   function automatic logic [1:0] pick(logic [31:0] choice, logic [1:0] row, logic [1:0] column);
-    return choice[2*{row, column} +: 2];
+    return {choice[{row, column, 1'b1}], choice[{row, column, 1'b0}]};
   endfunction
 
   // Trace the segment for all sixteen pairs of start and end states from the
