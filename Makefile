@@ -46,10 +46,10 @@ $(TILE_TOP_VIEWS)/mlse_tile.%: build/mlse_tile/views/mlse_tile.%
 # Function at both levels: sources, testbench and mutants
 # The top's mutants take the longest, so it gets more cores than the tile.
 ci-function-top:
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/top-function
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/top-function
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/tile-function
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/tile-function
 
 # Tile through placement, with its rules and its proof against the RTL
 ci-layout:
