@@ -9,6 +9,7 @@ include tools/pnr.mk
 include tools/top.mk
 include tools/sim.mk
 include tools/ci.mk
+include tools/checks.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
 
