@@ -49,7 +49,7 @@ endef
 $(foreach length,6 8,$(eval $(call synth_rule,mlse_tile,$(length),$(SYNTH_TILE_SDC),)))
 $(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(SYNTH_TOP_SDC),mlse_tile)))
 
-.PHONY: synth-tile synth-top synth-counts eqcheck-tile
+.PHONY: synth-tile synth-top synth-counts equivalence-tile
 
 synth-tile: $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
 
@@ -66,11 +66,11 @@ synth-counts: $(SYNTH_COUNT_NETLISTS)
 # Equivalence of a tile netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
 # so the job runs in the resolved folder with every input copied into in/.
-# EQCHECK_SCAN=1 holds scan_en at 0 and drops scan_out from both designs.
+# EQUIVALENCE_SCAN=1 holds scan_en at 0 and drops scan_out from both designs.
 # EQCHECK_GOLDEN_X=dont_care lets any value pass where the RTL leaves one open,
 # which the reference's findings list as x.
 NETLIST ?= $(call synth_dir,mlse_tile,$(SEGMENT_LENGTH))/mlse_tile.v
-EQCHECK_SCAN ?= 0
+EQUIVALENCE_SCAN ?= 0
 EQCHECK_BUDGET_S ?= 1800
 EQCHECK_GOLDEN_X ?= free
 TILE_EQCHECK_DIR = $(SYNTH_ROOT)/build/mlse_tile/eqcheck
@@ -80,13 +80,13 @@ ASAP7_SS_LVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HO
 # A placed or routed netlist also holds the SLVT cells that repair chose
 ASAP7_SS_NETLIST_LIBS = $(ASAP7_SS_LVT_LIBS) $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*))
 
-eqcheck-tile: $(TILE_SYNTH_DIR)/mlse_tile.v
+equivalence-tile: $(TILE_SYNTH_DIR)/mlse_tile.v
 	@echo "eqcheck: $(NETLIST) against the RTL"
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	rm -rf $(TILE_EQCHECK_DIR)
 	mkdir -p $(TILE_EQCHECK_DIR)/in
 	cp -r $(TILE_SYNTH_DIR)/stages $(TILE_EQCHECK_DIR)/in/stages
-ifeq ($(EQCHECK_SCAN),1)
+ifeq ($(EQUIVALENCE_SCAN),1)
 	cd $(SYNTH_ROOT) && $(SYNTH_EXE) ref --top mlse_tile --threads $(TOOL_THREADS) \
 	  $(addprefix --lib ,$(ASAP7_SS_LVT_LIBS)) \
 	  $(addprefix -D ,$(call synth_defines,$(SEGMENT_LENGTH))) \
@@ -118,7 +118,7 @@ endif
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/stages']"; \
-	  if [ "$(EQCHECK_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
+	  if [ "$(EQUIVALENCE_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
