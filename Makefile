@@ -60,7 +60,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-tile-check-placed
 	$(MAKE) --no-print-directory tile-check
 	$(MAKE) --no-print-directory ci-tile-netlist
-	$(MAKE) --no-print-directory eqcheck-tile NETLIST=$(CI_TILE_NETLIST) EQCHECK_SCAN=1
+	$(MAKE) --no-print-directory equivalence-tile NETLIST=$(CI_TILE_NETLIST) EQUIVALENCE_SCAN=1
 	$(MAKE) --no-print-directory ci-early-tile
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory ci-early-top

@@ -110,7 +110,7 @@ ideal clock, high effort         23,401   3,208       -56
 Equivalence
 -----------
 
-``make -f tools/tools.mk eqcheck-tile`` proved the tile netlist of this run
+``make equivalence-tile`` proved the tile netlist of this run
 equal to the RTL in 25 s (24 s and 1.0 GB in the check itself). A copy in
 ``/tmp`` with one AND2 changed to an OR2 was found not equivalent after 62 s,
 with the changed cell named as the suspect, and the rule failed. The
