@@ -12,12 +12,15 @@ include tools/ci.mk
 include tools/checks.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
+.PHONY: signoff layout-tile layout-top signoff-tile signoff-top slvt-share views
 
 help:
 	@echo "make cases      regenerate the testbench vectors from the model"
 	@echo "make bench      run the testbench at segment lengths 6 and 8"
 	@echo "make checks     four-state reset check"
 	@echo "make ci         what continuous integration runs"
+	@echo "make signoff    every level from this checkout to GDS, sign-off and own checks"
+	@echo "make views      the hand-off views into build/views after make signoff"
 	@echo "make synth-tile, synth-top, synth-counts, tile-place, top-place"
 
 # Vectors from the reference model
@@ -74,3 +77,50 @@ ci-early-top:
 
 ci:
 	$(PYTHON) scripts/ci.py
+
+# Every level to GDS, then sign-off; the tile's whole run must come before the top's
+signoff:
+	$(PYTHON) scripts/signoff_all.py
+
+layout-tile:
+	$(MAKE) --no-print-directory synth-tile
+	$(MAKE) --no-print-directory tile-place
+	$(MAKE) --no-print-directory tile-cts
+	$(MAKE) --no-print-directory tile-grt
+	$(MAKE) --no-print-directory tile-route
+	$(MAKE) --no-print-directory tile-finish
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory tile-top-views
+
+layout-top:
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-finish
+
+signoff-tile:
+	$(SIGNOFF) run signoff/mlse_tile.toml -j 8
+
+signoff-top:
+	$(SIGNOFF) run signoff/mlse_top.toml -j 8
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py
+
+# Hand-off views: layouts, abstract, models, netlists and parasitics from the
+# sign-off runs, and the constraints
+VIEWS = build/views
+views:
+	mkdir -p $(VIEWS)
+	cp $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds $(TILE_TOP_VIEWS)/mlse_tile_*.lib $(VIEWS)/
+	cp build/mlse_top/flow/final.gds $(VIEWS)/mlse_top.gds
+	for level in mlse_tile mlse_top; do \
+	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS)/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp constraints/mlse_tile.sdc constraints/mlse_top.sdc $(VIEWS)/
+	@ls $(VIEWS)
