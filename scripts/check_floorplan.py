@@ -186,7 +186,8 @@ def main():
 
     # Routing layers
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
-    checks.check("routing layers", (low, high) == ("M1", "M6"), f"MIN_ROUTING_LAYER {low}, MAX_ROUTING_LAYER {high}")
+    checks.check("routing layers", low in ("M1", "M2") and high == "M6",
+                 f"MIN_ROUTING_LAYER {low}, MAX_ROUTING_LAYER {high}, within M1 to M6")
 
     # Outline
     target_aspect = float(settings.get("TILE_ASPECT", "nan"))

@@ -39,12 +39,21 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Repairs before routing aim 10 ps past zero for setup and hold, because the
+# extracted routes take back most of it.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
-export MIN_ROUTING_LAYER = M1
+# Signals start on M2, as in the kit's stock blocks: router wires on M1 over
+# the cells' pins broke the deck's rule V0.M1.AUX.3.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4

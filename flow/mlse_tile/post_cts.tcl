@@ -8,7 +8,15 @@ read_sdc $::env(TILE_SDC)
 
 # Leave scan_en free, as from the floorplan on
 unset_case_analysis [get_ports scan_en]
+
+# Time scan_en's earliest change as in shift
+# The func constraints give scan_en no delay, so without this line no repair
+# sees its hold check, which shift times from 0 ps.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# Even out the bands of the trunk
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Report the tree
 report_clock_skew

@@ -24,9 +24,15 @@ if {$::clock_tree_built} {
 }
 
 # Extract a routed stage, estimate an earlier one
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage >= 5} {
+# The router's timer takes an extraction only through a SPEF file.
+source $::env(LAYER_PARASITICS_FILE)
+if {[string match 5_1_grt* [file tail $::env(TILE_DB)]]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimates"
+} elseif {$stage >= 5} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [file rootname $::env(TILE_REPORT)].spef
+  read_spef [file rootname $::env(TILE_REPORT)].spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

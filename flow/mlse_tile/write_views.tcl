@@ -22,9 +22,12 @@ if {$::clock_tree_built} {
 }
 
 # Extract a routed stage, estimate an earlier one
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The router's timer takes an extraction only through a SPEF file.
+source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 5} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORTS_DIR)/views_$corner.spef
+  read_spef $::env(REPORTS_DIR)/views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
