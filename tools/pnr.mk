@@ -32,7 +32,7 @@ TILE_ORFS = PNR_CLOSE_REACHABLE=$(TILE_CLOSE_REACHABLE) $(MAKE) --no-print-direc
 # One session of the router on a script of the flow
 TILE_SESSION = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: tile-place tile-cts tile-grt tile-route tile-timing tile-views tile-check
+.PHONY: tile-place tile-cts tile-grt tile-route tile-finish tile-timing tile-clock tile-views tile-check
 
 # Netlist and constraints, handed to the flow as its synthesis results
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC)
@@ -59,6 +59,12 @@ tile-route:
 	STAGE_DB=$(TILE_RESULTS)/5_route.odb STAGE_DEF=$(TILE_FLOW)/routed.def \
 	  $(TILE_SESSION) $(PNR_PROJECT)/flow/common/write_def.tcl
 
+# Final report, GDS merge, and the file names that the sign-off reads
+tile-finish:
+	$(TILE_ORFS) do-finish do-gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FLOW)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FLOW)/final.gds
+
 # Timing of a stage in both modes at one corner
 TILE_STAGE ?= 3_place
 TILE_CORNER ?= ss
@@ -73,10 +79,21 @@ tile-timing:
 	    RUN_LOG_NAME_STEM=timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER) || exit 1; \
 	done
 
+# Clock insertion and skew of a routed stage, every corner in one session
+TILE_CLOCK_STAGE ?= 6_final
+TILE_CLOCK_CORNERS ?= ss tt ff
+tile-clock:
+	mkdir -p $(TILE_REPORTS)
+	CLOCK_DB=$(TILE_RESULTS)/$(TILE_CLOCK_STAGE).odb CLOCK_SDC=$(TILE_SDC) CLOCK_CORNERS="$(TILE_CLOCK_CORNERS)" \
+	CLOCK_REPORT=$(TILE_REPORTS)/clock_$(TILE_CLOCK_STAGE).rpt CLOCK_BRANCHES=1 \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	    run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_STAGE)
+
 # Abstract and timing views, one corner a session
-TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_STAGE ?= 6_final
 tile-views:
-	mkdir -p $(TILE_VIEWS)
+	mkdir -p $(TILE_VIEWS) $(TILE_REPORTS)
 	for corner in ss tt ff; do \
 	  TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$$corner \
 	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(TILE_VIEWS) \
@@ -84,6 +101,7 @@ tile-views:
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/mlse_tile.gds
 
 # Floorplan and scan rules on the placed tile
 tile-check:
