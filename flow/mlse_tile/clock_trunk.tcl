@@ -82,7 +82,7 @@ puts "Clock trunk: clk drives [llength $gates] clock gates and [llength $flops] 
 # The root below the pin drives the middle of the core, which drives one tap
 # at the centre of each band along the same M5 column. M5's low resistance
 # keeps the inner and outer taps within a few ps of each other. The trunk's
-# six buffers are SLVT, which takes about 25 ps off the insertion delay and
+# six buffers are SLVT, which takes about 14 ps off the insertion delay and
 # leaves it in the middle of its window at SS; in LVT the latest flops came
 # 3 ps past 230 ps.
 set height [expr {$core_top - $core_bottom}]
