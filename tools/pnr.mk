@@ -81,7 +81,9 @@ tile-timing:
 
 # Clock insertion and skew of a routed stage, every corner in one session
 TILE_CLOCK_STAGE ?= 6_final
-TILE_CLOCK_CORNERS ?= ss tt ff
+# The specification states its clock targets at the slow corner; the faster
+# corners are reported with the same script by setting this list.
+TILE_CLOCK_CORNERS ?= ss
 tile-clock:
 	mkdir -p $(TILE_REPORTS)
 	CLOCK_DB=$(TILE_RESULTS)/$(TILE_CLOCK_STAGE).odb CLOCK_SDC=$(TILE_SDC) CLOCK_CORNERS="$(TILE_CLOCK_CORNERS)" \
