@@ -13,7 +13,7 @@ proc cell_kind {inst} {
       return fill
     }
   }
-  set lib_cell [get_lib_cells -quiet */[$master getName]]
+  set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   if {$lib_cell == ""} {
     return fill
   }

@@ -2,7 +2,7 @@
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
-TOP_TILE_VIEWS ?= $(PROJECT_DIR)/build/mlse_tile/views
+export TOP_TILE_VIEWS ?= $(PROJECT_DIR)/build/mlse_tile/views-top
 
 # Design
 export PLATFORM = asap7
@@ -10,19 +10,29 @@ export DESIGN_NAME = mlse_top
 export DESIGN_NICKNAME = mlse_top
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mlse_top/synth/mlse_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/mlse_top.sdc
+export TOP_SDC = $(SDC_FILE)
 
 # Tile views
 export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/mlse_tile.lef
 export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/mlse_tile_ss.lib
+export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/mlse_tile.gds
 
-# Libraries at the slow corner
+# Libraries and corners
+# Repair sees the slow corner for setup and the fast one for hold, each with
+# the tile's model of that corner.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ff.lib
 
 # Cells that synthesis bars, flops without a scan twin among them
 # The platform sets this list after the design does, so only an override holds.
+# Repeaters stay out of SLVT: the broadcasts across the row took 1,500 SLVT
+# buffers at placement, over the 25 % share, for little speed.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
-  DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFLQ*
+  DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFLQ* \
+  BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 # Outline
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
@@ -32,6 +42,11 @@ export TOP_NORTH_BAND = 10.0
 export TOP_SOUTH_BAND = 5.0
 export TOP_END_STRIP = 3.0
 export TOP_CORE_MARGIN = 1.0
+
+# Scan swap and port buffers
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export TOP_BUFFERED_INPUTS = eq_valid eq_cfg rst_n scan_in*
+export TOP_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Tiles, channels and bands
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -61,11 +76,34 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# A register stands right at every port, so the ports get no buffers of their own.
+# A register stands right at nearly every port, so the flow buffers no port;
+# the floorplan step buffers the few that meet logic.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/drop_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
+
+# Clock tree
+# The tiles get an even tree of their own, cut in steps of at most 90 um, and
+# delay buffers at the port bring the middle of the tiles' register arrivals to
+# that of the top's flops. Tiles 3 and 11, whose level 3 nodes read the level 2
+# lanes across a whole tile, and tiles 0 and 15, which take the level broadcast
+# at the row ends, get their clock one buffer later than the other tiles.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tiles.tcl
+export TOP_TILE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TILE_CLOCK_SEGMENT = 90
+export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_LATE_CLOCK_TILES = 0 3 11 15
+export TOP_CLOCK_MATCH_ROUNDS = 40
+export TOP_CLOCK_MATCH_TOLERANCE = 5
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The hold margin of the tree step holds for repairs on the routed top too, under
+# a name that the routing stage keeps.
+export TOP_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

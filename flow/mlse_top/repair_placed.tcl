@@ -2,6 +2,8 @@
 
 # Repair setup on the legal placement, so that the tree step starts from placed timing
 # that already meets where the top's own cells decide it.
+# The stage does not bar the flow's unused cells itself.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] != "CORE"} {
     continue
   }
-  set lib_cell [get_lib_cells -quiet */[$master getName]]
+  set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   if {$lib_cell == "" || [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
     continue
   }

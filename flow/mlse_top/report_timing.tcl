@@ -1,17 +1,44 @@
-# Top timing at the slow corner
+# Top timing of a stage at one corner
 
-# Load the slow corner, with the tile's model
-foreach lib $::env(LIB_FILES) {
+# Load one corner with the tile's model of it, the slow one unless asked
+set corner ss
+if {[info exists ::env(TOP_CORNER)]} {
+  set corner $::env(TOP_CORNER)
+}
+set libraries [dict create ss WC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES]
+foreach lib $::env([dict get $libraries $corner]) {
   read_liberty $lib
 }
+read_liberty $::env(TOP_TILE_VIEWS)/mlse_tile_$corner.lib
 read_db $::env(TOP_DB)
+set stage [string index [file tail $::env(TOP_DB)] 0]
 
 # Read the constraints in the mode asked for
+# Behind a built tree the clock is propagated and the port budgets count from
+# the port registers' mean arrival.
 set mode $::env(TOP_MODE)
 set ::TIMING_MODE $mode
+set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extract a routed stage, estimate an earlier one
+# The timer takes extracted parasitics only through a SPEF file.
+source $::env(LAYER_PARASITICS_FILE)
+if {[string match 5_1_grt* [file tail $::env(TOP_DB)]]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimates"
+} elseif {$stage >= 5} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [file rootname $::env(TOP_REPORT)].spef
+  read_spef [file rootname $::env(TOP_REPORT)].spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
 
 # Name the tiles in row order
 set block [ord::get_db_block]
@@ -53,7 +80,7 @@ proc paths {title args} {
 
 # Summarize
 set out [open $::env(TOP_REPORT) w]
-puts $out "Top timing: [file tail $::env(TOP_DB)], mode $mode, slow corner, tile models, placement parasitics"
+puts $out "Top timing: [file tail $::env(TOP_DB)], mode $mode, corner $corner, tile models, $parasitics"
 close $out
 summary "As constrained"
 paths "Worst path as constrained" -group_path_count 1 -path_group [get_property [lindex [all_clocks] 0] name]
@@ -76,7 +103,7 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set out [open $::env(TOP_REPORT) a]
-puts $out "\n==== End points by kind, position codes applied"
+puts $out "\n==== End points by kind"
 puts $out [format "%-22s %10s %10s %8s" kind "WNS ps" "TNS ps" failing]
 foreach {kind ends} [list "top registers" $register_inputs "top outputs" [all_outputs] \
   "tile inputs" $tile_inputs] {
@@ -127,9 +154,9 @@ paths "Tiles into the output registers" -to [get_cells -filter "is_sequential ==
 paths "Ports" -from [all_inputs] -group_path_count 3
 paths "Output ports" -to [all_outputs] -group_path_count 3
 
-# Report hold with ideal clocks, which the tree step repairs
+# Report hold, with ideal clocks before the tree
 set out [open $::env(TOP_REPORT) a]
-puts $out "\n==== Worst hold paths, ideal clocks"
+puts $out "\n==== Worst hold paths"
 close $out
 report_checks -path_delay min -fields {fanout cap slew} -digits 1 -group_path_count 3 >> $::env(TOP_REPORT)
 # Count the cells in the bands and channels

@@ -1,0 +1,34 @@
+# Tile clock tree and timing repair on the built tree
+
+set flow_dir [file dirname [info script]]
+
+# Read the constraints again with the tree built
+# The port budgets count from the port registers' mean clock arrival, which the
+# constraints can only find once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Join the tile tree and match it to the top's tree
+source [file join $flow_dir clock_match.tcl]
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en free, as from the floorplan on
+unset_case_analysis [get_ports scan_en]
+
+# Time scan_en's earliest change as in shift
+# The func constraints give scan_en no delay, so without this line no repair
+# sees its hold checks, which shift times from 0 ps.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# Report the tree, with the tiles' own insertion
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# Repair setup and hold, then legalize
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
