@@ -1,4 +1,4 @@
-# Top placement on the router
+# Top place and route on the router
 
 TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,8 +13,18 @@ TOP_NETLIST ?= $(TOP_PROJECT)/build/mlse_top/synth/mlse_top.v
 TOP_SDC ?= $(TOP_PROJECT)/constraints/mlse_top.sdc
 TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/mlse_tile/views-top
 
-# Settings of the router's own, stored in the database at the floorplan
-TOP_PNR_HOOKS = POST_FLOORPLAN_TCL=$(TOP_PROJECT)/tools/top_opt.tcl
+# Settings of the router's own, read with the wire values in every stage, and
+# its repair of the routed top
+TOP_PNR_HOOKS = LAYER_PARASITICS_FILE=$(TOP_PROJECT)/tools/top_opt.tcl \
+  POST_DETAIL_ROUTE_TCL=$(TOP_PROJECT)/tools/top_route.tcl
+
+# Clock tree options of the router
+# Its own choice of cells took the slower RVT buffers and reached the flops at
+# 500 ps; with the LVT list the top's tree comes to about 350 ps, and less
+# insertion means less derate on the port paths.
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -buf_list {$(TOP_CTS_BUFFERS)} \
+  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_max_diameter 60
 
 # Stock flow on the router's executable, at a fixed thread count
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -25,9 +35,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   SDC_FILE=$(abspath $(TOP_SDC)) \
   TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+  SKIP_REPORT_METRICS=1 \
+  CTS_ARGS="$(TOP_CTS_ARGS)" \
   $(TOP_PNR_HOOKS)
 
-.PHONY: top-place top-timing top-clean
+# One session of the router on a script of the flow
+TOP_SESSION = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
+
+.PHONY: top-place top-cts top-grt top-route top-finish top-timing top-clock top-clean
 
 # Floorplan, tiles, pins, grid, global placement, repair and detailed placement
 # The netlist comes from synthesis, handed to the flow as its synthesis results.
@@ -40,16 +55,45 @@ top-place:
 	cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_WORK)/floorplan.def
 	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_WORK)/placed.def
 
-# Slow-corner timing of a stage in both modes, on the tile's model
+# Clock tree and global route from the placed top
+top-cts:
+	$(TOP_ORFS) do-cts
+
+top-grt:
+	$(TOP_ORFS) do-grt
+
+# Detailed route and fill from the global route, and a DEF of the routed top
+top-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_DB=$(TOP_RESULTS)/5_route.odb STAGE_DEF=$(TOP_WORK)/routed.def \
+	  $(TOP_SESSION) $(TOP_PROJECT)/flow/common/write_def.tcl
+
+# Final report, GDS merged with the tile's, and the file names that the sign-off reads
+top-finish:
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+
+# Timing of a stage in both modes at one corner, on the tile's model of it
 TOP_STAGE ?= 3_place
+TOP_CORNER ?= ss
 top-timing:
 	mkdir -p $(TOP_REPORTS)
 	for mode in func shift; do \
-	  TOP_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_MODE=$$mode TOP_SDC=$(abspath $(TOP_SDC)) \
-	  TOP_REPORT=$(TOP_REPORTS)/timing_$(TOP_STAGE)_$$mode.rpt \
+	  TOP_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_MODE=$$mode TOP_CORNER=$(TOP_CORNER) TOP_SDC=$(abspath $(TOP_SDC)) \
+	  TOP_REPORT=$(TOP_REPORTS)/timing_$(TOP_STAGE)_$${mode}_$(TOP_CORNER).rpt \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/mlse_top/report_timing.tcl \
-	    RUN_LOG_NAME_STEM=timing_$(TOP_STAGE)_$$mode || exit 1; \
+	    RUN_LOG_NAME_STEM=timing_$(TOP_STAGE)_$${mode}_$(TOP_CORNER) || exit 1; \
 	done
+
+# Clock insertion and skew to every flop of a routed stage, the tiles' registers included
+TOP_CLOCK_STAGE ?= 6_final
+TOP_CLOCK_CORNERS ?= ss
+top-clock:
+	mkdir -p $(TOP_REPORTS)
+	CLOCK_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(TOP_SDC)) CLOCK_CORNERS="$(TOP_CLOCK_CORNERS)" \
+	CLOCK_REPORT=$(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -1,0 +1,10 @@
+# Timing repair of the routed top on the router
+
+# Repair setup and hold on extracted wires, route the changes and keep the rounds that gain
+# The routing stage does not bar the flow's unused cells itself.
+# Global-route estimates left the row-wide broadcasts (cfg_level, internal reset,
+# eq_valid) and the root matrix's climb up the 7/8 channel 15 to 40 ps short
+# of what extraction gives.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_routed_timing -setup_margin 0 -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -more_rounds -all_gains
