@@ -1,4 +1,4 @@
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.power.toml"]
 design = "design.json"
 
 [vars]
