@@ -9,3 +9,9 @@ tile-route-2,6990e29,mlse_tile,cts,2.4,0.0,4.9,,,,SS func on estimates; hold at 
 tile-route-2,6990e29,mlse_tile,grt,-1.6,-1.6,10.2,2,,,SS func on global-route estimates; 693 hold buffers; 2 gcell edges over by 2 tracks
 tile-route-2,6990e29,mlse_tile,route,5.6,0.0,8.7,,0,4342.4,SS func extracted; shift +526.2; 14.7% SLVT; clock 194.7 to 219.3 ps at SS; skew 24.6 ps
 tile-route-2,6990e29,mlse_tile,signoff,19.8,0.0,8.4,,0,4342.4,whole sign-off; only record fails; static drop 0.29%; clock mean 208.9 ps at SS
+top-route-2,e83aff0,mlse_top,place,-60.2,-707.5,-6.8,,,,SS func router timer; ideal clock takes the tiles' min insertion off captures; shift +825.4; scan stitched
+top-route-2,e83aff0,mlse_top,cts,-51.6,-759.7,10.7,,,,SS func; hold at FF; tile tree and 3 delay buffers; 37 of 39 failing ends are level 2 lanes
+top-route-2,e83aff0,mlse_top,grt,-52.0,-767.9,10.9,2,,,overflow 2 gcell edges by 2 tracks; hold at FF
+top-route-2,e83aff0,mlse_top,route,-53.6,-810.8,12.8,,0,1437.0,router timer extracted; clock SS 447.7/68.9 ps; 0.9% SLVT; 5345 hold buffers
+top-route-2,e83aff0,mlse_top,signoff-timing,-15.6,-56.9,14.7,,,,sign-off: eq_valid to slices 14/15 and level 2 lanes into tiles 3/11; 2338 tile inputs unconstrained
+tile-signoff-3,e83aff0,mlse_tile,signoff,19.8,0.0,8.4,,0,4342.4,whole sign-off with --record: SIGNOFF PASS; 26 passed
