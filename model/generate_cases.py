@@ -297,6 +297,16 @@ def case_boundary(rng):
         stream.block(samples)
         if index % 5 == 4:
             stream.idle(1)
+    # Random inner levels give a twin sequence, shifted up and down by two
+    # levels in turn, with the same samples, so the boundary states differ
+    # from segment to segment and each node's slots decide its argmin.
+    for index in range(24):
+        samples = channel.block([rng.choice((1, 2)) for _ in range(BLOCK_SYMBOLS)])
+        if index % 4 == 0:
+            samples[rng.randrange(BLOCK_SYMBOLS)] += rng.choice((-1, 1))
+        stream.block(samples)
+        if index % 7 == 6:
+            stream.idle(1)
     stream.packet(make_packet(targets))
     stream.idle(1)
     channel.targets = targets
