@@ -297,6 +297,12 @@ down the tile's centre on M5. The tile routes signals on M1 to M6. Its grid has
 M1 and M2 rails with M5 and M6 straps, and the M6 straps, which run edge to
 edge, are its power pins.
 
+The tile's first synthesis at six symbols gave 3,363 um2 of cells, and the scan
+flops add about 325 um2. At 57 % that asks for a core of about 6,470 um2, which
+at 5:1 is about 36 x 180 um. The die is 37.152 x 180.900 um, an aspect of
+4.87, with 56.9 % of the core covered at the start. Placement, the clock tree,
+repair and hold buffers take it to about 68 %.
+
 Top
 ~~~
 
@@ -308,6 +314,11 @@ under the clock and test pins, holds the state-metric update, the configuration
 decoder and the reset and scan control. A south band holds the output
 registers. The top routes signals on M1 to M7 (M7 also crosses the tiles) and
 carries power on M8 and M9, reaching the tiles' M6 pins through M7 straps.
+
+Sixteen tiles of 37.152 um at a pitch of 44.064 um leave channels of 6.912 um,
+under the limit of 8 um, and a row of about 706 um. The bands of about 10 um
+and 5 um and the margins make the top about 200 um high, an aspect of about
+3.5:1.
 
 Power sources
 ~~~~~~~~~~~~~

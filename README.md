@@ -8,33 +8,40 @@ with a fixed latency of 20 cycles. It is built as sixteen copies of one
 hardened tile (`mlse_tile`, six symbols each) under a top (`mlse_top`) that
 keeps the running state metrics and decides the block boundaries.
 
-![Placed top: sixteen tiles in a row between the north and south bands](doc/images/mlse_top_placed.png)
+![Routed top: sixteen tiles in a row between the north and south bands](doc/images/mlse_top.png)
 
-**Status: not signed off.** The design has not yet had a sign-off run with
-SIGNOFF PASS at both levels. The table gives what has been measured, by which
-run and at which commit; open items are listed below it.
+**Status: not signed off.** The tile `mlse_tile` gives SIGNOFF PASS on its
+whole sign-off run. The top `mlse_top` is routed to a GDS but its sign-off
+still fails the items listed in `signoff/pending`, so the design as a whole
+is not signed off. Each figure below names the run that measured it and the
+commit it ran at; the run records are in `runs/`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | at least 106.25 GBd | 106.37 GBd | testbench workload, e5998dc |
-| Latency | at most 28 cycles, fixed | 20 cycles for every block | testbench, e5998dc |
-| Results against the model | bit-exact | 9 of 9 cases, segment lengths 6 and 8 | testbench, 2f8d258 |
-| Clock | 889 ps at SS, 5 % OCV | see runs/ | |
-| Tile clock insertion, skew | 170 to 230 ps, 80 ps | see runs/ | |
-| Top clock insertion, skew | at most 595 ps, 100 ps | see runs/ | |
-| SLVT share | at most 25 % a level | tile 14.1 %, top 11.2 % (placed) | tile-placement-1, top-placement-1 |
-| Static IR drop | 3 % a rail (tile 0.5, top 2.5) | not run | |
-| Cells | about 460,000 | 407,391 synthesized | first synthesis, e5998dc |
-| Top outline | about 3.5:1, channels at most 8 um | 713.6 x 200.5 um, 3.56:1, 6.9 um | top-placement-1, aa133e6 |
-| Tile outline | about 5:1, 57 % at start | 37.6 x 183.1 um, 56.8 % | tile-placement-1, c0069a0 |
-| Flat against model timing | within 10 ps | not run | |
+| Target | Limit | Tile | Top | Run, commit |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 26 checks | not passed | tile-signoff-3 e83aff0, top-route-2 e83aff0 |
+| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | | testbench, e83aff0 |
+| Latency | at most 28 cycles, fixed | 20 cycles for every block | | testbench, e83aff0 |
+| Results against the model | bit-exact | 9 of 9 cases at segment lengths 6 and 8 | | testbench, e83aff0 |
+| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +19.8 ps | -15.6 ps | tile-signoff-3, top-route-2 |
+| Hold at FF | slack at least 0 | +8.4 ps | +14.7 ps | tile-signoff-3, top-route-2 |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps | 194.7 to 219.3 ps, 24.6 ps | 447.7 ps, 68.9 ps | tile-route-2 6990e29, top-route-2 |
+| SLVT share | at most 25 % a level | 14.7 % | 0.9 % | tile-route-2, top-route-2 |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | 0.29 % | see top-route-2 | tile-signoff-3 |
+| Power (workload) | | 28.7 mW a tile | see top-route-2 | tile-signoff-3 |
+| Cells | about 460,000 | 24,287 synthesized, 30,559 placed | | tile-route-2 |
+| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 180.900 um, 4.87:1, 56.9 % | 706.726 x 198.370 um, 3.56:1, 6.912 um | tile-route-2, top-route-2 |
+| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC 0, LVS clean | 0 router violations | tile-signoff-3, top-route-2 |
+| Flat against model timing | within 10 ps | 221 ps at SS on a placed top | | flat timing check, 7a053d6 |
 
 ## Open items
 
-The sign-off items that still fail stand in `signoff/pending` with their
-figures. The run records in `runs/` give causes and fixes.
+Every item that still fails stands in `signoff/pending` with its figure and
+cause. The main ones are the top's setup slack, its constraints on tile inputs
+that the tied position codes leave unused, and the agreement of the tile's
+timing model with flat timing, whose conditions on the position code select
+the right arcs but whose delays are still the worst over all positions.
 
 ## Using the repository
 
@@ -50,6 +57,8 @@ OpenROAD-flow-scripts with its ASAP7 platform, Verilator and Python 3.
 | `make checks` | the four-state reset check |
 | `make synth-tile synth-top` | synthesis of each level |
 | `make tile-place top-place` | the layout flows through placement |
+| `make signoff` | both levels from this checkout to GDS, the sign-off command and the own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) into `build/views` |
 
 `bash .ci/run` runs `make ci` from a clean checkout, as continuous integration
 does.
