@@ -297,7 +297,7 @@ down the tile's centre on M5. The tile routes signals on M1 to M6. Its grid has
 M1 and M2 rails with M5 and M6 straps, and the M6 straps, which run edge to
 edge, are its power pins.
 
-The tile's first synthesis at six symbols gave 3,363 um2 of cells, and the scan
+The tile's synthesis at six symbols gives 3,363 um2 of cells, and the scan
 flops add about 325 um2. At 57 % that asks for a core of about 6,470 um2, which
 at 5:1 is about 36 x 180 um. The die is 37.152 x 180.900 um, an aspect of
 4.87, with 56.9 % of the core covered at the start. Placement, the clock tree,
