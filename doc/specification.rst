@@ -403,6 +403,14 @@ static IR drop      3 % per rail                    tile 0.5 %, top 2.5 %
 latency             at most 28 cycles               20
 ==================  ==============================  ==========================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2ff5d2a``. The tile signs off with it, every
+testbench case passes at both segment lengths, and the testbench reaches every
+line and branch. From here on an RTL change needs a reason from a sign-off
+report, a review or a failing test, and the change is recorded with it.
+
 Verification
 ------------
 

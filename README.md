@@ -43,6 +43,12 @@ that the tied position codes leave unused, and the agreement of the tile's
 timing model with flat timing, whose conditions on the position code select
 the right arcs but whose delays are still the worst over all positions.
 
+## RTL freeze
+
+The RTL is frozen at commit `2ff5d2a`: the tile signs off with it, and the
+testbench reaches every line and branch of it. A later RTL change needs a
+reason from a sign-off report, a review or a failing test.
+
 ## Using the repository
 
 You need the `signoff` command (the project's sign-off: only SIGNOFF PASS
