@@ -52,13 +52,15 @@ stage = "layout"
 reason = "the scan flops are swapped in and the sixteen chains stitched after placement; scan_en is low in functional use"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.first_stage_n", "u_reset_sync.sync_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, released through the two-stage reset synchronizer"
+reason = "asynchronous reset pin, which clears both stages of the reset synchronizer at once and is released through them"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.first_stage_n", "u_reset_sync.sync_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizer stays in place in shift, and its stages are on no chain"

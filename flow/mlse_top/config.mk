@@ -70,6 +70,7 @@ export TOP_PIN_GAP_TRACKS = 1
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_M7_PAIRS_PER_TILE = 3
+export TOP_CHANNEL_STRAP_PAIRS = 3
 
 # Routing layers, with power alone on M8 and M9
 export MIN_ROUTING_LAYER = M2

@@ -35,16 +35,20 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Feed the rows of each gap from one pair of M3 straps in its middle
+# Feed the rows of each gap from pairs of M3 straps in its middle
 # M3 needs only V2 down to the rails, so the lanes' M4 and M6 tracks across the channels stay free.
-set m3_width 0.09
-set m3_spacing 0.45
+# The straps are fed at the bands alone, so they take M3's widest width: one
+# pair of 0.09 um let the rows in the middle of the 7/8 channel drop 100 mV.
+set m3_width 0.378
+set m3_spacing 0.2
+set m3_pairs $::env(TOP_CHANNEL_STRAP_PAIRS)
 foreach gap $gaps {
   lassign $gap x0 x1
-  set pair [expr {2 * $m3_width + $m3_spacing}]
-  set offset [expr {($x0 + $x1) / 2.0 / $dbu - $pair / 2 - [$core xMin] / double($dbu)}]
+  set pair_pitch [expr {2 * ($m3_width + $m3_spacing)}]
+  set group [expr {$m3_pairs * $pair_pitch - $m3_spacing}]
+  set offset [expr {($x0 + $x1) / 2.0 / $dbu - $group / 2 - [$core xMin] / double($dbu)}]
   add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing $m3_spacing \
-    -pitch [microns [expr {$x1 - $x0}]] -offset [format %.3f $offset] -number_of_straps 1
+    -pitch [format %.3f $pair_pitch] -offset [format %.3f $offset] -number_of_straps $m3_pairs
 }
 
 # Cross each tile with M7 straps, which take its M6 strap pins and the band rails
@@ -61,9 +65,11 @@ foreach tile $tiles {
 }
 
 # Supply mesh on M8 and M9 under the bumps
-# At a 7.2 um pitch every 16 um bump pad lies over two straps of its own rail.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0
+# The straps take the layers' widest width at the spacing that it needs, a
+# third of each layer for each rail, and every 16 um bump pad lies over two or
+# three straps of its own rail. The tiles draw about 460 mW through this mesh.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Connect the layers
 # The default cut arrays of V6 and V8 break the rule deck's cut spacing and the wires' rule of the
