@@ -21,10 +21,12 @@ TOP_PNR_HOOKS = LAYER_PARASITICS_FILE=$(TOP_PROJECT)/tools/top_opt.tcl \
 # Clock tree options of the router
 # Its own choice of cells took the slower RVT buffers and reached the flops at
 # 500 ps; with the LVT list the top's tree comes to about 350 ps, and less
-# insertion means less derate on the port paths.
+# insertion means less derate on the port paths. Unbounded, one leaf net ran
+# 185 um from the channel to gates in both bands and routed 60 ps late, so no
+# tree wire may run over 80 um.
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 -buf_list {$(TOP_CTS_BUFFERS)} \
-  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_max_diameter 60
+  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_max_diameter 60 -distance_between_buffers 80
 
 # Stock flow on the router's executable, at a fixed thread count
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
