@@ -16,12 +16,11 @@ set_opt_config -area_per_period 20
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file -flow $::env(RCX_RULES)
 
-# Route the equalizer's flags, the scan inputs and the level broadcast on the upper layers
+# Route the equalizer's flags and the level broadcast on the upper layers
 # Their sources stand at the middle of the row, and they reach the slices and
 # tiles at its ends through 330 um of wire, within the 534 ps that the flags'
-# input delay leaves, the 489 ps of the scan inputs in func, and the 462 ps
-# that the tiles' models leave the levels.
-set late_nets [get_nets -quiet {eq_valid eq_valid_buffered eq_cfg eq_cfg_buffered scan_in_*_buffered}]
+# input delay leaves and the 462 ps that the tiles' models leave the levels.
+set late_nets [get_nets -quiet {eq_valid eq_valid_buffered eq_cfg eq_cfg_buffered}]
 foreach pin [get_pins -quiet u_config.u_levels.q*/QN] {
   lappend late_nets {*}[get_nets -quiet -of_objects $pin]
 }
