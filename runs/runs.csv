@@ -15,3 +15,6 @@ top-route-2,e83aff0,mlse_top,grt,-52.0,-767.9,10.9,2,,,overflow 2 gcell edges by
 top-route-2,e83aff0,mlse_top,route,-53.6,-810.8,12.8,,0,1437.0,router timer extracted; clock SS 447.7/68.9 ps; 0.9% SLVT; 5345 hold buffers
 top-route-2,e83aff0,mlse_top,signoff-timing,-15.6,-56.9,14.7,,,,sign-off: eq_valid to slices 14/15 and level 2 lanes into tiles 3/11; 2338 tile inputs unconstrained
 tile-signoff-3,e83aff0,mlse_tile,signoff,19.8,0.0,8.4,,0,4342.4,whole sign-off with --record: SIGNOFF PASS; 26 passed
+top-route-2,7ce417d,mlse_top,route,-56.9,-892.3,13.9,6,0,1326.6,final layout; router timer extracted; clock SS 462.0/76.3 ps; 0.9% SLVT; 4406 hold buffers; 79.3% utilization
+top-route-2,e83aff0,mlse_top,signoff,-15.6,-56.9,14.7,,0,1437.0,first whole sign-off: fails slack ir (14.3%) constrained crossings record; 468.2 mW
+top-route-2,7ce417d,mlse_top,signoff,-22.4,-66.9,13.1,,0,1371.3,second whole sign-off: ir 2.38% and crossings pass; open slack constrained record; clocks and ir fail on stale pending rows

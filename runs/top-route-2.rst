@@ -5,9 +5,9 @@ This run took the top from a new synthesis (RTL of commit ``776b935``, which
 drives slots -1 and 15 into both boundary buses at every tile) through scan,
 clock tree, global and detailed routing, fill and a GDS merged with the
 tile's. The tiles are the views that ``make tile-top-views`` made from the tile
-run that finished at 17:59 (37.152 x 180.900 um), whose Liberty models carry
-``when`` conditions on ``tile_pos`` for every lane and slot arc. The scripts
-are those of commits ``fc6bfea``, ``ba6cfcd`` and ``e83aff0``. The commands
+run of 18:37, whose whole sign-off passed on the same GDS (37.152 x 180.900
+um). Their Liberty models carry ``when`` conditions on ``tile_pos`` for every
+lane and slot arc. The scripts are those of commit ``7ce417d``. The commands
 were::
 
     make synth-top tile-top-views
@@ -20,10 +20,10 @@ were::
       --out build/signoff-top/timing -j 8
     signoff run signoff/mlse_top.toml --out build/signoff-top/full -j 8
 
-The router ran on 8 threads. The flow took 82 s to place, 43 s for the tree,
-27 s for global routing, 26 s for detailed routing with its repair, and 31 s
-to finish, in at most 1.6 GB. The stage databases are kept in
-``build/mlse_top/saved/``.
+The router ran on 8 threads. The flow took 113 s to place, 86 s for the tree,
+40 s for global routing, 47 s for detailed routing with its repair, and 45 s
+to finish, in at most 1.8 GB. The layouts of the attempts below are kept in
+``build/mlse_top/``, the final one in ``build/mlse_top/flow/``.
 
 Floorplan and scan
 ------------------
@@ -44,9 +44,9 @@ top share of a chain        the flops cut west to east in equal counts, each
                             chain ends at the flop nearest it
 chain ends                  input or state-metric registers, never the
                             register behind the synchronizer
-wire between top flops      9,050 um over the 16 shares
+wire between top flops      8,910 um over the 16 shares
 ``scan_en``                 224 repeaters to 1,006 pins, 35 levels deep, with
-                            824.6 ps of shift slack at SS
+                            828.9 ps of shift slack at SS
 port buffers                BUFx12f on ``eq_valid``, ``eq_cfg``, ``rst_n`` and
                             the 16 ``scan_in`` ports, which meet gates or tile
                             pins rather than registers
@@ -65,10 +65,14 @@ cells. The tree builder then builds the top's tree alone, and delay buffers at
 the port bring the middle of the top's flop arrivals to the middle of the
 tiles' register arrivals (the pin latency plus the model's
 ``min_clock_tree_path`` to ``max_clock_tree_path`` at the pin's slew). In this
-run the top's tree came to 346 to 359 ps and took three delay buffers. Tiles
+run the top's tree came to 354 to 364 ps and took three delay buffers. Tiles
 0, 3, 11 and 15 get their clock one BUFx4 (28 ps) later than the others: 3 and
 11 read the level 2 lanes, which cross a whole tile, and 0 and 15 take the
-level broadcast at the row ends.
+level broadcast at the row ends. No wire of the top's tree runs over 80 um:
+without that bound one leaf net ran 185 um from a channel to clock gates in
+both bands, and on one layout routing put the output slices of tile 15 60 ps
+after the tree step's estimate (skew 114.5 ps, port skew 47.0 ps against
+44.45 ps).
 
 ``scripts/top_clock_report.tcl`` measures the routed top on extracted wires,
 every top flop at its pin and each tile's registers at its pin plus the
@@ -77,14 +81,16 @@ model's insertion:
 ====================  ==============  ==============  ===========
 Corner                Insertion (ps)  Skew (ps)       Limit
 ====================  ==============  ==============  ===========
-SS                    447.7           68.9            595 / 100
-FF                    287.1           41.2            595 / 100
+SS                    462.0           76.3            595 / 100
+FF                    292.1           42.0            595 / 100
 ====================  ==============  ==============  ===========
 
-At SS the tile pins sit at 193 to 199 ps, the four late ones at 222 to 225
-ps, and the top's flops at 417 to 442 ps. The report fails, as it should, on an unrouted tree
+At SS the tile pins sit at 200 to 206 ps, the four late ones at 229 to 232
+ps, and the top's flops at 433 to 462 ps. Each tile's registers span 37 to 38
+ps by its model. The report fails, as it should, on an unrouted tree
 (``4_cts.odb``: "clock nets without wires"), on a tile model without
-``max_clock_tree_path`` and on a skew limit of 40 ps (68.9 ps over it).
+``max_clock_tree_path`` and on a skew limit of 40 ps, which an earlier layout
+missed at 68.9 ps.
 
 An earlier tree with the builder's own choice of cells reached the top's flops
 at 500 ps. With that insertion every equalizer input needed about 80 ps of
@@ -104,40 +110,42 @@ placement.
 Stage      Func SS WNS   TNS (ps)    Shift SS WNS  Hold SS    Hold FF
            (ps)                      (ps)          (ps)       (ps)
 =========  ============  ==========  ============  =========  ==========
-placement  -60.2         -707.5      +825.4        -6.9       -6.8
-tree       -51.6         -759.7      +825.9        +32.1      +10.7
-global     -52.0         -767.9      +830.0        +41.2      +10.9
-routed     -53.6         -810.8      +824.6        +41.0      +12.8
+placement  -81.6         -1,679.9    +829.0        -6.8       -6.8
+tree       -52.7         -850.3      +830.8        +21.8      +9.7
+global     -53.5         -870.7      +836.5        +39.0      +12.6
+routed     -56.9         -892.3      +828.9        +40.1      +13.9
 =========  ============  ==========  ============  =========  ==========
 
 ==========================================  =========  =========  =========
 Paths, func SS                              Placement  Tree       Routed
 ==========================================  =========  =========  =========
-level 3 east lane, tile 3 to the root       +282.3     +202.0     +207.0
-level 3 west lane, tile 11 to the root      +277.4     +189.1     +191.2
-root matrix into the state-metric update    +20.3      +4.7       +6.0
-state-metric loop                           +93.9      +120.9     +60.7
+level 3 east lane, tile 3 to the root       +281.7     +203.2     +206.1
+level 3 west lane, tile 11 to the root      +276.7     +188.0     +191.9
+root matrix into the state-metric update    -5.1       +8.0       -5.7
+state-metric loop                           +79.6      +82.5      +97.2
 ==========================================  =========  =========  =========
 
-By this timer every failing end at the routed stage but two is a level 2 lane
-into tile 3 or 11 (37 of 39), made of the tiles' model arcs and 0.2 ps of top
-wire. The router's timer reads those arcs about 35 ps slower than sign-off's
-timer does, so the figures above are not sign-off's. At placement the ideal clock takes the
-model's ``min_clock_tree_path`` off every capture at a tile, which is why the
-level broadcast read -60 ps there and met after the tree.
+By this timer 42 of the 45 failing ends at the routed stage are level 2 lanes
+into tiles 3 and 11, made of the tiles' model arcs and 0.2 ps of top wire. The
+other three are the two scan inputs of tiles 0 and 1 in func (-23.3 ps) and
+one bit of the root matrix into the state-metric registers (-5.7 ps). The
+router's timer reads the lane arcs about 35 ps slower than sign-off's timer
+does, so these figures are not sign-off's. At placement the ideal clock takes
+the model's ``min_clock_tree_path`` off every capture at a tile, so that the
+level broadcast read up to -82 ps there and met after the tree.
 
 ======================  =============================================
 Item                    Routed top
 ======================  =============================================
-cells of the top        13,489 without taps and fill, 1,437 um2
-SLVT                    115 of 13,489 (0.9 %)
-hold buffers            5,345
+cells of the top        12,884 without taps, ties and fill, 1,327 um2
+SLVT                    117 of 12,884 (0.9 %)
+hold buffers            4,406
 utilization             79.3 % of the core (cells, taps, tiles)
-global route            2 gcell edges over by 2 tracks, all with free
+global route            6 gcell edges over by 6 tracks, all with free
                         tracks beside them
 router violations       0
 antennas                0 (the kit's LEF has no antenna rules)
-wire                    245,763 um, 102,199 vias, M2 to M7
+wire                    247,458 um, 105,156 vias, M2 to M7
 ======================  =============================================
 
 The hold buffers are mostly on the 576 ``eq_data`` inputs, whose earliest
@@ -224,19 +232,22 @@ feed point on every strap of a rail whose centre line runs under a pad of that
 rail. The specification gives the pitch, the row distance and the pad size but
 not where the array stands against the top. The script takes one VDD bump
 half a pitch off the die's centre in x and y, and alternates the rails along
-and across rows. That gives 28 pads and 64 points a rail, written to
-``signoff/mlse_top.power.toml``, which the top's configuration now includes.
-The script fails, as it should, on the tile's DEF, which has no M9.
+and across rows. That gives 28 pads a rail, and 76 points on VDD and 74 on VSS
+with the final grid, written to ``signoff/mlse_top.power.toml``, which the
+top's configuration includes. The script fails, as it should, on the tile's
+DEF, which has no M9.
 
-Whole sign-off
---------------
+First whole sign-off
+--------------------
 
 The first whole run (``signoff run signoff/mlse_top.toml --out
-build/signoff-top/full -j 8``) gave SIGNOFF FAIL. It passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement,
-macros, grid, routing, power, drc (0 violations), lvs, corners, parasitics,
-clocks, electrical, sdc, exceptions, levels (the tile's whole run says PASS)
-and goals. It failed these:
+build/signoff-top/full -j 8``, 83 minutes, on the layout of the last timing
+run above) gave SIGNOFF FAIL. It passed lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid,
+routing, power (468.2 mW, 459.8 mW of it the tiles' own runs), drc (0
+violations on 284 of 1,420 windows), lvs, corners, parasitics, clocks,
+electrical, sdc, exceptions, levels (the tile's whole run says PASS on the
+same GDS) and goals. It failed these:
 
 =============  ===========================================================
 Check          Report line
@@ -252,25 +263,105 @@ crossings      2 crossings with no [[crossing]] entry: rst_n to the
 record         runs/signoff.csv has no row for mlse_top
 =============  ===========================================================
 
-The crossings entries now use the reset scheme, and the grid was reworked
-(``flow/mlse_top/pdn.tcl``, more feed points from ``scripts/bump_sources.py``).
-A second run of the affected checks (``--out build/signoff-top/ir``) then
-passed crossings and gave a static drop of 2.338 % on VDD and 2.537 % on VSS
-against 2.5 %. On that layout setup missed by 14.7 ps on a level 2 lane from
-tile 13 into tile 11, and the port skew of 12 of the 791 port registers, at
-the output slices of tile 15, was 47.0 ps against 44.45 ps. The 2,338
-unconstrained tile inputs remain: they carry the row-end ties and the root cut
-through pass-through arcs, and the tile's model has no function to carry a
-constant.
+The reset pin clears both synchronizer stages directly, which the sign-off
+takes as the reset scheme, so the two entries now name it, and crossings
+passed on the next run.
+
+Power grid
+----------
+
+The tiles draw 460 mW through the top's grid, about 3.3 W/mm2, more than twice
+the 1.5 W/mm2 that the top's share of the drop was planned for. The drop
+followed two faults of the first grid. Its M8 and M9 straps (1.6 um at 7.2 um)
+left the tile pins 14 to 20 mV down, and the rows of a channel were fed only
+from the bands, through one pair of 0.09 um M3 straps 90 um long, so that the
+rows in the middle of the busy 7/8 channel sat 100 mV down. The straps now
+take the upper layers' widest width (2.0 um at 6.0 um) and each channel holds
+pairs of 0.378 um M3 straps. The lanes' M4 and M6 tracks across the channels
+stay free, because M3 meets the rails through V2 alone.
+
+========================================  =========  =========  ==========
+Grid, ``--only power,ir`` runs            VDD (%)    VSS (%)    Worst at
+========================================  =========  =========  ==========
+M8/M9 1.6 at 7.2 um, one M3 pair          14.30      13.30      7/8 channel
+M8/M9 2.0 at 6.0 um, two M3 pairs         2.78       2.92       7/8 channel
+the same, three M3 pairs                  2.34       2.54       7/8 channel
+three M3 pairs, final layout              2.22       2.38       7/8 channel
+========================================  =========  =========  ==========
+
+Beside the 7/8 channel every point stays within 11.5 mV (1.6 %).
+
+Final layout and second whole sign-off
+--------------------------------------
+
+Two more layouts came from the same scripts as the grid changed. The first,
+with three M3 pairs, lost 60 ps on the clock of the output slices of tile 15
+after routing, described above, so the top's tree wires are now held to 80 um.
+The next also routed the scan inputs on M6 and M7. It missed shift setup on
+``scan_en`` by 160 ps and the VSS drop by 0.14 %, where the layout without
+them passed both, so that setting was taken back. The final layout is the one
+before it, and the second whole run (``--out build/signoff-top/full``, the
+tile's whole run passing on the same GDS) read:
+
+.. code-block:: text
+
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row mlse_top:clocks: remove the row
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.022369 ns (at least 0), scan_in[1] to g_tile[1].u_tile/scan_in[0];
+            6 of 6678 endpoints miss, by 0.06694 ns in all
+    OPEN  constrained  17 of 19 items passed
+            fail endpoints/func: 2338 endpoints are unconstrained: g_tile[10].u_tile/east_slot_in[12], ...
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row mlse_top:ir: remove the row
+
+It passed the other 25 checks: lock, design, bench (106.37 GBd, latency 20),
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement (79.2 % utilization), macros, grid, routing (0 violations), power,
+drc (0 violations on 284 of 1,420 windows, 370,134 markers in rules that
+stock blocks break too), lvs, corners, parasitics, electrical, sdc,
+exceptions, levels and goals. Record stays open until the top passes.
+
+========================  ================  ================  ================
+Sign-off figure           First whole run   Second whole run  Limit
+========================  ================  ================  ================
+setup func SS (ps)        -15.6             -22.4             0
+failing ends              5                 6
+hold (ps)                 +14.7             +13.1             0
+clock latency, SS (ps)    442.7             447.6
+static drop VDD / VSS     14.30 / 13.30 %   2.22 / 2.38 %     2.5 %
+power (mW)                468.2             467.9
+crossings                 fail              pass
+port buffers              pass              pass
+unconstrained ends        2,338             2,338             0
+========================  ================  ================  ================
+
+The clocks and ir items fail only on rows of the pending list that no longer
+match a miss (``mlse_top:clocks`` and ``mlse_top:ir``). The six ends that miss
+setup are the scan inputs of tiles 1 and 0 in func (-22.4 and -6.9 ps) and the
+level 2 lanes into tiles 11 and 3 (-16.4, -15.4 and -3.2 ps). The scan inputs
+take a func budget of 400 ps only to stay constrained. Their input delay
+counts from a port register at 480 ps of late clock, and the tile pin that
+captures them is clocked at about 200 ps early, so 5 % derates on both
+take about 34 ps, and nine repeaters carry the bit 300 um from the middle pins
+to tile 1. ``eq_valid``, the first run's worst end, now meets.
 
 Open
 ----
 
-- ``eq_valid`` into the row-end slices misses by up to 16 ps at sign-off. Its
-  pin is in the middle and its registers span the row, which the input budget
-  of 355 ps, planned for a register under the pin, does not allow for.
-- The level 2 lanes miss by up to 14 ps at sign-off on the tile's models, with
-  tiles 3 and 11 already clocked 28 ps late. Flat timing was not run.
+- The scan inputs of the two west tiles miss func setup by up to 22 ps at
+  sign-off, and ``eq_valid`` into the row-end slices misses by up to 16 ps on
+  some layouts. These pins are in the middle, and the ports' budgets, planned
+  for a register under the pin, leave about 460 ps for 330 um of wire under
+  the derates of a 460 ps clock.
+- The level 2 lanes miss by up to 16 ps at sign-off on the tile's models, with
+  tiles 3 and 11 already clocked 28 ps late. The tile meets its own lane
+  budgets, which do not add up for a lane that crosses a whole tile. Flat
+  timing was not run here.
 - 2,338 tile inputs are unconstrained under the conditional models.
 - The router's timer and the sign-off timer read the tile's lane arcs about
   35 ps apart, so the flow repairs against figures that sign-off does not see.
+- The rows ``mlse_top:clocks`` and ``mlse_top:ir`` of the pending list no
+  longer match a miss.
+- Flop placement and the clock tree change from one layout to the next when a
+  setting changes, and the port paths above move by 10 to 20 ps with them.
