@@ -24,11 +24,11 @@ commit it ran at; the run records are in `runs/`.
 | Throughput | at least 106.25 GBd | 106.37 GBd (workload) | | testbench, e83aff0 |
 | Latency | at most 28 cycles, fixed | 20 cycles for every block | | testbench, e83aff0 |
 | Results against the model | bit-exact | 9 of 9 cases at segment lengths 6 and 8 | | testbench, e83aff0 |
-| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +19.8 ps | -14.7 ps | tile-signoff-3, top-route-2 |
-| Hold at FF | slack at least 0 | +8.4 ps | +14.7 ps | tile-signoff-3, top-route-2 |
-| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps | 194.7 to 219.3 ps, 24.6 ps | 447.7 ps, 68.9 ps | tile-route-2 6990e29, top-route-2 |
+| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +19.8 ps | -22.4 ps, 6 ends | tile-signoff-3, top-route-2 |
+| Hold at FF | slack at least 0 | +8.4 ps | +13.1 ps | tile-signoff-3, top-route-2 |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps | 194.7 to 219.3 ps, 24.6 ps | 462.0 ps, 76.3 ps | tile-route-2 6990e29, top-route-2 |
 | SLVT share | at most 25 % a level | 14.7 % | 0.9 % | tile-route-2, top-route-2 |
-| Static IR drop | tile 0.5 %, top 2.5 % a rail | 0.29 % | VDD 2.34 %, VSS 2.54 % | tile-signoff-3, top-route-2 |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | 0.29 % | VDD 2.22 %, VSS 2.38 % | tile-signoff-3, top-route-2 |
 | Power (workload) | | 28.7 mW a tile | 468 mW with the tiles | tile-signoff-3, top-route-2 |
 | Cells | about 460,000 | 24,287 synthesized, 30,559 placed | | tile-route-2 |
 | Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 180.900 um, 4.87:1, 56.9 % | 706.726 x 198.370 um, 3.56:1, 6.912 um | tile-route-2, top-route-2 |
