@@ -12,12 +12,14 @@ include tools/ci.mk
 include tools/checks.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
+.PHONY: constants constants-check
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top slvt-share views
 
 help:
 	@echo "make cases      regenerate the testbench vectors from the model"
 	@echo "make bench      run the testbench at segment lengths 6 and 8"
-	@echo "make checks     four-state reset check"
+	@echo "make checks     four-state reset check and the top's constant tile inputs"
+	@echo "make constants  regenerate the case analysis of constant tile inputs from the RTL"
 	@echo "make ci         what continuous integration runs"
 	@echo "make signoff    every level from this checkout to GDS, sign-off and own checks"
 	@echo "make views      the hand-off views into build/views after make signoff"
@@ -31,7 +33,18 @@ cases:
 bench:
 	$(PYTHON) scripts/run_bench.py --build build/bench
 
-checks: reset-check
+checks: reset-check constants-check
+
+# Case analysis on the tile inputs that the flat RTL holds constant
+constants:
+	$(PYTHON) scripts/tile_constants.py
+
+constants-check:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/tile_constants.py --out build/checks/mlse_top_constants.sdc
+	@diff -q constraints/mlse_top_constants.sdc build/checks/mlse_top_constants.sdc > /dev/null || \
+	  { echo "constants: constraints/mlse_top_constants.sdc differs from the RTL's; run make constants"; exit 1; }
+	@echo "constants: constraints/mlse_top_constants.sdc matches the RTL"
 
 # Tile views for the top, with the position conditions on the model's arcs
 TILE_TOP_VIEWS = build/mlse_tile/views-top

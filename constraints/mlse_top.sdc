@@ -54,6 +54,13 @@ if {$timing_mode eq "shift"} {
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 
+# Tile inputs tied through the row
+# Set the row-end ties and the root cut on the tile inputs that they reach through
+# other tiles' pass-through muxes, because a tile's timing model cannot carry a
+# constant and would leave those inputs without an arrival. The list is generated
+# from the RTL by constant folding.
+source [file join [file dirname [info script]] mlse_top_constants.sdc]
+
 # Reset
 # Bound rst_n to one functional period, so that an assertion before edge j reaches the internal reset register
 # by edge j+1. It is asynchronous and only clears the synchronizer, which times its release.
