@@ -52,6 +52,7 @@ top-place:
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(dir $(TOP_SDC))mlse_top_constants.sdc $(TOP_RESULTS)/
 	$(TOP_ORFS) do-1_synth do-floorplan do-place
 	$(TOP_ORFS) 2_floorplan.odb.def 3_place.odb.def
 	cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_WORK)/floorplan.def
