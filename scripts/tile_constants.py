@@ -96,7 +96,8 @@ def write_sdc(found, path, tiles):
     for (tile, port, value) in sorted(found, key=lambda key: (key[0], key[1], key[2])):
         indices = found[(tile, port, value)]
         count += len(indices)
-        pins = " ".join(f"g_tile\\[{tile}\\].u_tile/{port}\\[{index}\\]" for index in indices)
+        # Escape the brackets of the instance name, not the bus index
+        pins = " ".join(f"g_tile\\[{tile}\\].u_tile/{port}[{index}]" for index in indices)
         lines.append(f"# Hold tile {tile} {port} where the flat RTL holds it at {value}, {len(indices)} bits")
         lines.append(f"set_case_analysis {value} [get_pins {{{pins}}}]")
     lines.append("")
