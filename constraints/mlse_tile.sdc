@@ -50,8 +50,19 @@ set outside [at_mean_arrival clk]
 # real path needs.
 set_input_delay {*}$outside -max 240 [get_ports {west_lane_in* east_lane_in*}]
 set_input_delay {*}$outside -min 20 [get_ports {west_lane_in* east_lane_in*}]
-set_output_delay {*}$outside -max 500 [get_ports {west_lane_out* east_lane_out*}]
+set lane_output_delay 500
+set_output_delay {*}$outside -max $lane_output_delay [get_ports {west_lane_out* east_lane_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_lane_out* east_lane_out*}]
+
+# Lane launch
+# Hold every register-to-lane-pin path to 180 ps from the register's clock pin.
+# A level 2 lane path launches in one tile, passes a whole tile and ends in the
+# reading node's product, and the output delay alone, which must leave room for
+# the pass-through arcs on the same pins, lets the launch take up to 362 ps.
+# A max delay's required time still counts the output delay, so the bound is
+# the output delay plus 180 ps.
+set_max_delay -ignore_clock_latency [expr {$lane_output_delay + 180}] \
+    -from [all_registers -clock_pins] -to [get_ports {west_lane_out* east_lane_out*}]
 
 # Boundary buses
 set_input_delay {*}$outside -max 450 [get_ports {west_slot_in* east_slot_in*}]

@@ -310,8 +310,9 @@ The top is a strip of about 3.5:1. The sixteen tiles stand in one row with
 plain channels of about 7 um, which hold only wires, repeaters, taps and fill. A
 north band holds the input registers, each above its tile, the clock spine and
 the configuration broadcast. The middle of the band, above tiles 7 and 8 and
-under the clock and test pins, holds the state-metric update, the configuration
-decoder and the reset and scan control. A south band holds the output
+under the clock, reset and scan enable pins, holds the state-metric update,
+the configuration decoder and the reset and scan control. Each chain's scan
+input and output pins stand above its tile. A south band holds the output
 registers. The top routes signals on M1 to M7 (M7 also crosses the tiles) and
 carries power on M8 and M9, reaching the tiles' M6 pins through M7 straps.
 
@@ -365,18 +366,29 @@ registers (the level 3 lanes). The tile's constraints give each arc a budget:
 ==========================  =======  =====================================
 Arc                         Budget   Held by, in the tile's constraints
 ==========================  =======  =====================================
-register to lane pin        362 ps   output delay 500 ps on lane outputs
+register to lane pin        180 ps   max delay from the register's clock
+                                     pin, within the output delay's 362 ps
 lane pin to lane pin        122 ps   both delays on a passing lane
 lane pin to register        622 ps   input delay 240 ps on lane inputs
 ==========================  =======  =====================================
 
+The output and input delays alone do not add up for a level 2 lane, which
+leaves a node register, passes one whole tile and ends in a node product.
+They must leave room for the pass-through arcs, which share the lane pins, so
+a plain output delay cannot hold the launch much below 362 ps. The routed tile
+took 270 ps from a node register's clock pin to its lane pin, 59 ps through a
+tile and 370 ps of setup into the product, and with the clock's derates the
+level 2 lanes into tiles 3 and 11 missed by up to 16 ps at sign-off. A max
+delay of 180 ps from the registers' clock pins to the lane pins, counted
+without the clock's latency, holds the launch on its own and leaves the pass
+arcs their share.
+
 The first synthesis of the tile estimated about 120 ps out, 60 ps through and
-560 ps into a node product. The longest path into a product crosses one tile
-(the level 2 lanes): 120 + 60 + 560 ps and about 10 ps for two channels make
-750 ps. The level 3 lanes cross three tiles but end in the root's operand
-registers: 120 + 3 x 60 + 60 ps and about 20 ps for the channels make 380
-ps. With the root's product in the same cycle, as the first plan had it, the
-level 3 path would have been 120 + 180 + 560 + 20 = 880 ps, over the 862 ps.
+560 ps into a node product. The level 3 lanes cross three tiles but end in the
+root's operand registers: 120 + 3 x 60 + 60 ps and about 20 ps for the
+channels make 380 ps. With the root's product in the same cycle, as the first
+plan had it, the level 3 path would have been 120 + 180 + 560 + 20 = 880 ps,
+over the 862 ps.
 The top's timing with the tile's Liberty models judges the real composed
 paths. The boundary buses use
 an input delay of 450 ps and an output delay of 290 ps, which leaves 122 ps

@@ -52,6 +52,10 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# A hold repair of its own on the global route, with a margin that detailed
+# routing leaves positive
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export TILE_ROUTED_HOLD_MARGIN = 20
 # Signals start on M2, as in the kit's stock blocks: router wires on M1 over
 # the cells' pins broke the deck's rule V0.M1.AUX.3.
 export MIN_ROUTING_LAYER = M2

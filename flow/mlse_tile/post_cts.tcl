@@ -18,11 +18,24 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Read the constraints again on the balanced tree
+# The register that stands for the mean clock arrival moves with the balancing,
+# and a stale one left the lane inputs' hold checks about 18 ps too easy.
+read_sdc $::env(TILE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Report the tree
 report_clock_skew
 report_clock_latency
 
 # Repair setup and hold, then legalize
 repair_timing_helper
+
+# Repair hold once more on its own
+# The combined repair's last setup passes resize and move cells on the same
+# lane inputs, so hold gets the last word.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
