@@ -54,21 +54,27 @@ set lane_output_delay 500
 set_output_delay {*}$outside -max $lane_output_delay [get_ports {west_lane_out* east_lane_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_lane_out* east_lane_out*}]
 
-# Lane launch
-# Hold every register-to-lane-pin path to 180 ps from the register's clock pin.
-# A level 2 lane path launches in one tile, passes a whole tile and ends in the
-# reading node's product, and the output delay alone, which must leave room for
-# the pass-through arcs on the same pins, lets the launch take up to 362 ps.
-# A max delay's required time still counts the output delay, so the bound is
-# the output delay plus 180 ps.
-set_max_delay -ignore_clock_latency [expr {$lane_output_delay + 180}] \
-    -from [all_registers -clock_pins] -to [get_ports {west_lane_out* east_lane_out*}]
-
 # Boundary buses
 set_input_delay {*}$outside -max 450 [get_ports {west_slot_in* east_slot_in*}]
 set_input_delay {*}$outside -min 20 [get_ports {west_slot_in* east_slot_in*}]
-set_output_delay {*}$outside -max 290 [get_ports {west_slot_out* east_slot_out*}]
+set slot_output_delay 290
+set_output_delay {*}$outside -max $slot_output_delay [get_ports {west_slot_out* east_slot_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_slot_out* east_slot_out*}]
+
+# Lane and slot launch
+# Hold every path from a register to a lane or slot pin to 180 ps from the
+# register's clock pin. A level 2 lane leaves one tile, passes a whole tile and
+# ends in a node product, and slot 7 passes three tiles into tile 3. The output
+# delays alone, which must leave room for the pass-through arcs on the same
+# pins, let the launch take up to 362 ps on a lane and 572 ps on a slot. A max
+# delay's required time still counts the output delay, so each bound is that
+# output delay plus 180 ps.
+set launch_limit 180
+set_max_delay -ignore_clock_latency [expr {$lane_output_delay + $launch_limit}] \
+    -from [all_registers -clock_pins] -to [get_ports {west_lane_out* east_lane_out*}]
+# Bound the slot launch in the same way, for slots that pass whole tiles
+set_max_delay -ignore_clock_latency [expr {$slot_output_delay + $launch_limit}] \
+    -from [all_registers -clock_pins] -to [get_ports {west_slot_out* east_slot_out*}]
 
 # Symbols
 set_input_delay {*}$outside -max 150 [get_ports {sym_valid sym_data*}]
