@@ -35,10 +35,12 @@ that the netlist never chains.
 Placement
 ---------
 
-Place the top in R0 or MX only. Its clock, reset, scan and stream-control
-pins sit at the middle of its north edge, each ``eq_data`` bit above the tile
-that uses it and each ``fec_data`` bit below the tile that makes it, so the
-equalizer's and the FEC's outputs should be placed in the same order. The top
+Place the top in R0 or MX only. Its clock, reset, scan enable and
+stream-control pins sit at the middle of its north edge, each ``eq_data`` bit
+above the tile that uses it and each ``fec_data`` bit below the tile that makes
+it, so the equalizer's and the FEC's outputs should be placed in the same
+order. ``scan_in[i]`` and ``scan_out[i]`` sit on the north edge above tile
+``i``, whose chains they carry. The top
 routes signals on M1 to M7 and carries power on M8 and M9. Keep chip-level
 signal routing off the top's area below M8.
 

@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Put the clock, reset, test and stream control pins at the middle of their edge
+# Put the clock, reset, scan enable and stream control pins at the middle of their edge
 set spacing [expr {$::env(TOP_MIDDLE_PIN_TRACKS) * $::track_step}]
 foreach edge {north south} {
   set index 0
@@ -123,11 +123,11 @@ foreach edge {north south} {
   puts "Placed [llength [dict get $middle_pins $edge]] pins at the middle of the $edge edge"
 }
 
-# Put each symbol and decision bit over or under the tile pin that it feeds or comes from
+# Put each symbol, decision and scan bit over or under the tile pin that it feeds or comes from
 set traced 0
 foreach entry $tile_pins {
   lassign $entry bterm edge
-  set iterm [tile_pin [$bterm getNet] [expr {$edge == "north"}] 3]
+  set iterm [tile_pin [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 3]
   if {$iterm == ""} {
     error "[$bterm getName] reaches no tile pin within three cells"
   }
@@ -137,4 +137,4 @@ foreach entry $tile_pins {
   put_pin $bterm $edge [claim_track $edge [expr {[[$tile getBBox] xMin] + $pin_x}]]
   incr traced
 }
-puts "Placed $traced symbol and decision pins by the tile pins that they reach"
+puts "Placed $traced symbol, decision and scan pins by the tile pins that they reach"

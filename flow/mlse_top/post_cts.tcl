@@ -17,10 +17,11 @@ set_propagated_clock [all_clocks]
 # Leave scan_en free, as from the floorplan on
 unset_case_analysis [get_ports scan_en]
 
-# Time scan_en's earliest change as in shift
-# The func constraints give scan_en no delay, so without this line no repair
-# sees its hold checks, which shift times from 0 ps.
+# Time scan_en's earliest change as in shift, and its latest at the clock edge
+# The func constraints give scan_en no delay, so without these lines no repair
+# sees its hold checks, which shift times from 0 ps, nor the length of its tree.
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # Report the tree, with the tiles' own insertion

@@ -55,3 +55,8 @@ puts "Port buffers on [llength $buffered] inputs: $buffered"
 # The constraints hold it at 0 in func, which would leave it without a buffer
 # tree and the shift paths without hold repair.
 unset_case_analysis [get_ports scan_en]
+
+# Time scan_en in the flow from the clock edge
+# Shift gives it three times as long, but left untimed, slew repair strung its
+# buffers in one chain along the row, 3.6 ns from the pin to tile 15's slices.
+set_input_delay -clock clk -max 0 [get_ports scan_en]
