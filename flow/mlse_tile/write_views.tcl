@@ -11,6 +11,13 @@ foreach lib $::env([dict get $libraries $corner]) {
 read_db $::env(TILE_DB)
 set stage [string index [file tail $::env(TILE_DB)] 0]
 
+# Name the views of one position, if one is given
+set position ""
+if {[info exists ::env(TILE_POSITION)]} {
+  set position $::env(TILE_POSITION)
+}
+set suffix [expr {$position eq "" ? "" : "_$position"}]
+
 # Read the func constraints without driving cells
 # A driving cell on the clock port would be counted into every arc.
 set ::TIMING_MODE func
@@ -25,9 +32,15 @@ if {$::clock_tree_built} {
 # The router's timer takes an extraction only through a SPEF file.
 source $::env(LAYER_PARASITICS_FILE)
 if {$stage >= 5} {
+  set spef $::env(REPORTS_DIR)/views_$corner$suffix.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(REPORTS_DIR)/views_$corner.spef
-  read_spef $::env(REPORTS_DIR)/views_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  # Delete a position's extraction once read, because the 48 copies would take
+  # about 1.5 GB.
+  if {$position ne ""} {
+    file delete $spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -35,10 +48,27 @@ if {$stage >= 5} {
 # Keep the tree's own latency, without any source latency
 set_clock_latency -source 0 [all_clocks]
 
+# Tie the position code for a position's model
+# The top ties tile_pos, so the arcs from tile_pos that this removes are never
+# timed there.
+if {$position ne ""} {
+  if {![string is integer -strict $position] || $position < 0 || $position > 15} {
+    error "TILE_POSITION must be 0 to 15, not $position"
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set port [get_ports "tile_pos\\\[$bit\\\]"]
+    if {[llength $port] != 1} {
+      error "no port tile_pos\[$bit\]"
+    }
+    set_case_analysis [expr {($position >> $bit) & 1}] $port
+  }
+}
+
 # Write the views
-write_timing_model -library_name mlse_tile_$corner $::env(TILE_VIEWS)/mlse_tile_$corner.lib
-puts "Wrote $::env(TILE_VIEWS)/mlse_tile_$corner.lib"
-if {$corner eq "ss"} {
+set model $::env(TILE_VIEWS)/mlse_tile_$corner$suffix.lib
+write_timing_model -library_name mlse_tile_$corner $model
+puts "Wrote $model"
+if {$corner eq "ss" && $position eq ""} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/mlse_tile.lef
   puts "Wrote $::env(TILE_VIEWS)/mlse_tile.lef"
 }
