@@ -32,7 +32,7 @@ TILE_ORFS = PNR_CLOSE_REACHABLE=$(TILE_CLOSE_REACHABLE) $(MAKE) --no-print-direc
 # One session of the router on a script of the flow
 TILE_SESSION = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: tile-place tile-cts tile-grt tile-route tile-finish tile-timing tile-clock tile-views tile-check
+.PHONY: tile-place tile-cts tile-grt tile-route tile-finish tile-timing tile-clock tile-views tile-position-views tile-check
 
 # Netlist and constraints, handed to the flow as its synthesis results
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC)
@@ -104,6 +104,29 @@ tile-views:
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/mlse_tile.gds
+
+# Timing views with the position code tied, for each position at each corner
+# Each session is one corner on one thread, and eight run side by side.
+TILE_POSITION_VIEWS := $(TILE_BUILD)/views-position
+TILE_POSITIONS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+TILE_POSITION_JOBS ?= 8
+TILE_LOGS := $(TILE_FLOW)/logs/asap7/mlse_tile/base
+TILE_POSITION_LIBS := $(foreach corner,ss tt ff,$(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_$(corner)_$(position).lib))
+
+tile-position-views:
+	$(MAKE) --no-print-directory -C $(PNR_PROJECT) -j $(TILE_POSITION_JOBS) PNR_THREADS=1 $(TILE_POSITION_LIBS)
+
+$(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(PNR_PROJECT)/flow/mlse_tile/write_views.tcl
+	@mkdir -p $(@D) $(TILE_REPORTS)
+	@echo "Position view $*: started"
+	@TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$(word 1,$(subst _, ,$*)) TILE_POSITION=$(word 2,$(subst _, ,$*)) \
+	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(@D) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
+	  || { rm -f $@; tail -n 20 $(TILE_LOGS)/views_$*.log; echo "Position view $*: FAILED, log $(TILE_LOGS)/views_$*.log"; exit 1; }
+	@test -s $@ || { echo "Position view $*: FAILED, no $@"; exit 1; }
+	@echo "Position view $*: wrote $@"
 
 # Floorplan and scan rules on the placed tile
 tile-check:
