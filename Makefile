@@ -46,15 +46,21 @@ constants-check:
 	  { echo "constants: constraints/mlse_top_constants.sdc differs from the RTL's; run make constants"; exit 1; }
 	@echo "constants: constraints/mlse_top_constants.sdc matches the RTL"
 
-# Tile views for the top, with the position conditions on the model's arcs
-TILE_TOP_VIEWS = build/mlse_tile/views-top
+# Tile views for the top, merged from the models of every position
+# Conditions on tile_pos select each position's own tables. The position
+# models have no arcs from tile_pos, which the top ties.
+TILE_TOP_VIEWS ?= build/mlse_tile/views-top
 
+# Write the position models first, eight side by side, then merge them
 .PHONY: tile-top-views
-tile-top-views: $(foreach corner,ss tt ff,$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib) $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds
+tile-top-views: tile-position-views
+	$(MAKE) --no-print-directory $(foreach corner,ss tt ff,$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib) \
+	  $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds
 
-$(TILE_TOP_VIEWS)/mlse_tile_%.lib: build/mlse_tile/views/mlse_tile_%.lib scripts/liberty_conditions.py
+$(TILE_TOP_VIEWS)/mlse_tile_%.lib: $(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_%_$(position).lib) \
+  scripts/liberty_merge.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/liberty_conditions.py $< $@
+	$(PYTHON) scripts/liberty_merge.py --output $@ $(filter %.lib,$^)
 
 $(TILE_TOP_VIEWS)/mlse_tile.%: build/mlse_tile/views/mlse_tile.%
 	@mkdir -p $(@D)
@@ -103,6 +109,7 @@ layout-tile:
 	$(MAKE) --no-print-directory tile-route
 	$(MAKE) --no-print-directory tile-finish
 	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory tile-position-views
 	$(MAKE) --no-print-directory tile-top-views
 
 layout-top:
