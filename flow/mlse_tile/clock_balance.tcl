@@ -4,11 +4,14 @@
 # because the southern band holds most of the gates. Delay buffers in front
 # of the earlier taps bring every band to the latest one's mean arrival. A
 # band gets one only while it is early by more than half a buffer's delay.
+# In front of a tap a BUFx4 adds 27 to 30 ps at the slow corner; with a
+# tolerance of 12 ps, a band 12.0 ps early was padded to 14.9 ps late and
+# pushed the tile's latest flop to 230.2 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set corner [lindex $::env(CORNERS) 0]
 set delay_cell BUFx4_ASAP7_75t_L
-set tolerance 12.0
+set tolerance 14.5
 set most_buffers 8
 
 # Register clock pins below a net, through buffers and gates
