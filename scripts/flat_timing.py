@@ -114,8 +114,9 @@ def session(router, folder, name, environment):
     return code, seconds
 
 
-def compare(model_table, flat_table):
-    """Pair each tile pin's model path with its flat timing; return rows by delay and the pins without a model path."""
+def compare(model_table, flat_table, pin_table):
+    """Pair each tile pin's model path with its flat timing; return rows by delay, the pins without a model path
+    and the pins that only one view times."""
     flat = {}
     with open(flat_table) as handle:
         for line in handle:
@@ -123,17 +124,37 @@ def compare(model_table, flat_table):
             flat[(delay, start, end, crossed)] = slack
     rows = {"max": [], "min": []}
     unconstrained = {"max": 0, "min": 0}
+    model_pins = {}
     with open(model_table) as handle:
         for line in handle:
             items = tcl_list(line)
             pin, delay, slack = items[:3]
+            model_pins[(pin, delay)] = items[2:5]
             if slack == "INF":
                 unconstrained[delay] += 1
                 continue
             start, end, crossed = items[3:]
             flat_slack = flat.get((delay, start, end, crossed), "MISSING")
             rows[delay].append((pin, float(slack), flat_slack, start, end))
-    return rows, unconstrained
+
+    # Match each pin's timing in the two views
+    one_view = {"max": [], "min": []}
+    with open(pin_table) as handle:
+        for line in handle:
+            items = tcl_list(line)
+            pin, delay, flat_slack = items[:3]
+            model = model_pins.pop((pin, delay), None)
+            if model is None:
+                raise ValueError(f"{pin} {delay} is not in the model table")
+            if model[0] == "INF" and flat_slack != "INF":
+                one_view[delay].append((float(flat_slack), pin, "flat", *items[3:5]))
+            elif model[0] != "INF" and flat_slack == "INF":
+                one_view[delay].append((float(model[0]), pin, "model", *model[1:]))
+    if model_pins:
+        raise ValueError(f"{len(model_pins)} model pins have no flat line, first {next(iter(model_pins))}")
+    for pins in one_view.values():
+        pins.sort()
+    return rows, unconstrained, one_view
 
 
 def flat_checks(args, checks):
@@ -189,12 +210,14 @@ def flat_checks(args, checks):
                       "FLAT_SDC": str(args.sdc.resolve()), "FLAT_TOP_SPEF": str(inputs["top"][1])}
             model_table = folder / f"model_{mode}_{corner}.txt"
             flat_table = folder / f"flat_{mode}_{corner}.txt"
+            pin_table = folder / f"flat_pins_{mode}_{corner}.txt"
             model_code, _ = session(args.router, folder, f"model_{mode}_{corner}", dict(common, **{
                 "FLAT_STEP": "model", "FLAT_TOP_DB": str(top_db),
                 "FLAT_TILE_LIB": str((views / f"mlse_tile_{corner}.lib").resolve()), "FLAT_TABLE": str(model_table)}))
             flat_code, _ = session(args.router, folder, f"flat_{mode}_{corner}", dict(common, **{
                 "FLAT_STEP": "flat", "FLAT_TILE_NETLIST": str(inputs["tile"][0]), "FLAT_TOP_NETLIST": str(inputs["top"][0]),
-                "FLAT_TILE_SPEF": str(inputs["tile"][1]), "FLAT_MODEL_TABLE": str(model_table), "FLAT_TABLE": str(flat_table)}))
+                "FLAT_TILE_SPEF": str(inputs["tile"][1]), "FLAT_MODEL_TABLE": str(model_table), "FLAT_TABLE": str(flat_table),
+                "FLAT_PIN_TABLE": str(pin_table)}))
 
             # Note a clock that reaches the tiles slower than the models were characterized for
             slew = re.search(r"^Tile clock pins: slew up to ([\d.]+) ps", (folder / f"model_{mode}_{corner}.log").read_text(),
@@ -203,19 +226,34 @@ def flat_checks(args, checks):
             if slew and float(slew.group(1)) > table_end:
                 print(f"  Note: the clock reaches the tile pins with a slew up to {float(slew.group(1)):.0f} ps, past the "
                       f"models' tables ({table_end:.0f} ps), so their clock arcs extrapolate", flush=True)
-            if model_code != 0 or flat_code != 0 or not model_table.is_file() or not flat_table.is_file():
+            tables = (model_table, flat_table, pin_table)
+            if model_code != 0 or flat_code != 0 or not all(table.is_file() for table in tables):
                 for delay in ("setup", "hold"):
                     checks.check(f"{mode} {corner} {delay}", False, "a timing session failed, see its log")
+                    checks.check(f"{mode} {corner} {delay} pins", False, "a timing session failed, see its log")
                 continue
             try:
-                rows, unconstrained = compare(model_table, flat_table)
+                rows, unconstrained, one_view = compare(*tables)
             except (ValueError, IndexError) as error:
                 for delay in ("setup", "hold"):
                     checks.check(f"{mode} {corner} {delay}", False, f"unread table line: {error}")
+                    checks.check(f"{mode} {corner} {delay} pins", False, f"unread table line: {error}")
                 continue
 
-            # Judge the largest difference on each kind of check
+            # Judge each kind of check
             for delay, label in (("max", "setup"), ("min", "hold")):
+
+                # Fail the tile pins that only one view times
+                only = one_view[delay]
+                detail = f"{len(only)} tile pins timed in one view only"
+                if only:
+                    detail += f", {sum(1 for row in only if row[2] == 'flat')} of them only flat"
+                checks.check(f"{mode} {corner} {label} pins", not only, detail)
+                for slack, pin, view, *points in only[:5]:
+                    route = f", {points[0]} to {points[1]}" if len(points) == 2 else ""
+                    print(f"        {pin} only {view}, slack {slack:.1f} ps{route}")
+
+                # Judge the largest difference on the paths that both views time
                 paired = [row for row in rows[delay] if row[2] not in ("MISSING", "INF")]
                 lost = [row for row in rows[delay] if row[2] in ("MISSING", "INF")]
                 if not paired:

@@ -69,9 +69,7 @@ puts "Tiles: [llength $tiles], mode $::env(FLAT_MODE), $step view"
 # Write the worst path through each tile pin in the model view
 # Each line holds the pin, setup or hold, the slack, the start and end points
 # and the tile pins that the path crosses. The flat view is held to the same
-# pins, because static timing cannot see that the tied position codes block
-# most pass-through and lane paths inside a tile, while the model's
-# conditions on tile_pos can.
+# points, so that both slacks belong to one path.
 if {$step eq "model"} {
   report_wns
   report_worst_slack -min
@@ -204,3 +202,36 @@ while {[gets $model line] >= 0} {
 close $model
 close $table
 puts "Timed $count model paths flat into $::env(FLAT_TABLE)"
+
+# Write each tile pin's own flat slack
+# A pin that the model leaves without a path gets its worst flat path named
+# too, because a path that only the flat view times is a path the model hides.
+# An output takes the slack of the cell that drives it, which the layout's
+# output buffer keeps to that pin alone.
+set model [open $::env(FLAT_MODEL_TABLE) r]
+set table [open $::env(FLAT_PIN_TABLE) w]
+set count 0
+while {[gets $model line] >= 0} {
+  lassign $line pin delay slack
+  set pins [inside $pin]
+  set flat INF
+  foreach leaf $pins {
+    set value [get_property $leaf slack_$delay]
+    if {$value ne "INF" && ($flat eq "INF" || $value < $flat)} {
+      set flat $value
+    }
+  }
+  set row [list $pin $delay $flat]
+  if {$slack eq "INF" && $flat ne "INF"} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend row [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+    }
+  }
+  puts $table $row
+  incr count
+}
+close $model
+close $table
+puts "Wrote the flat slack of $count tile pins to $::env(FLAT_PIN_TABLE)"
