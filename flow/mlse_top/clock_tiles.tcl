@@ -123,3 +123,6 @@ foreach index $::env(TOP_LATE_CLOCK_TILES) {
 puts "Tile clock tree: $::tile_clock_cells buffers to [llength $clock_pins] tile pins, root open until the top's tree is built"
 
 global_connect
+
+# Keep the complex gates' padding for the tree step's legalization
+source [file join [file dirname [info script]] padding.tcl]

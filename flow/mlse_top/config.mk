@@ -85,6 +85,7 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
 
 # Clock tree
@@ -105,6 +106,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Every legalization keeps the complex gates' padding.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/padding.tcl
 # The hold margin of the tree step holds for repairs on the routed top too, under
 # a name that the routing stage keeps.
 export TOP_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
