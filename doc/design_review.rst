@@ -8,7 +8,8 @@ and the budgets. Their findings are R1 to R18 below. A second reading of the
 plan and the requirements later added the four cases S1 to S4. Nothing in that
 second reading was run. The first synthesis of the tile and the first placed
 top then showed the cases S5 and S6, which changed the pipeline and the
-boundary buses, and each change was checked in the same way.
+boundary buses, and each change was checked in the same way. The top's second
+sign-off showed S7, which changed a budget of the tile.
 
 Findings
 --------
@@ -124,14 +125,16 @@ decision of every block with the reference model.
      - minor
      - The top ties every open lane input to the identity and every open bus
        input to 0 (specification, Lanes).
-     - Structure check of the top netlist (planned), and every case.
+     - The sign-off's structure check of the top netlist (runs top-route-2
+       and top-route-3), and every case.
    * - R12
      - With twelve tiles the scan chains came out unequal, and the central
        column of top logic no longer stood at the middle of the row.
      - minor
      - The top has one chain for each tile. The top logic moved into the
        middle of the north band (see R14).
-     - Scan shift simulation through every chain (planned).
+     - Scan shift simulation through every chain at both levels (runs
+       tile-route-3 and top-route-3).
    * - R13
      - The first accepted cycle after an asynchronous release of ``rst_n``
        is uncertain by one cycle, so a test cannot know when to send.
@@ -154,8 +157,9 @@ decision of every block with the reference model.
        node product. Registering every node's operands, at four more cycles
        of latency, is the fallback.
      - Placed timing of the level 3 lane to root paths at the slow corner,
-       run record in runs/ (planned, this pass). Flat against hierarchical
-       timing (planned).
+       run records top-placement-1 and top-route-2, and the whole sign-off
+       of run top-route-3. Flat against hierarchical timing (run
+       top-route-3).
    * - R15
      - The top draws about 200 mW (1.5 W/mm2). Its M8 and M9 grid fed from
        bumps drops 1.3 to 2.7 %, and a hardened tile's own grid about 0.2 %,
@@ -164,14 +168,15 @@ decision of every block with the reference model.
      - The 3 % limit is split into 0.5 % in the tile and 2.5 % in the top.
        The specification states the bump map that feeds the top
        (specification, Power sources).
-     - Static IR drop at each level (planned).
+     - Static IR drop at each level in the whole sign-off (runs
+       tile-route-2, top-route-2 and top-route-3).
    * - R16
      - The top's units add up to about 5,300 cells, 8,000 to 8,500 after
        buffering, not the 12,000 planned.
      - minor
      - The plan states the unit sum, and the first synthesis sets the planned
        size, without padding.
-     - First synthesis cell counts in runs/ (planned, this pass).
+     - First synthesis cell counts (run record first_synthesis).
    * - R17
      - With the clock pin on the north edge the farthest flops are 196 um
        away, and a stock tree gives about 220 to 230 ps against the 230 ps
@@ -180,15 +185,16 @@ decision of every block with the reference model.
      - A designed M5 trunk with a non-default rule runs down the tile's
        centre, aiming at 200 ps. The top's tree reaches the tile pins in about
        200 ps.
-     - Clock insertion and skew script at each level (planned).
+     - Clock insertion and skew script at each level (runs tile-route-2,
+       tile-route-3 and top-route-3).
    * - R18
      - Twelve tiles of 41 x 204 um in one row give a top of about 2.6:1, not
        3.5:1.
      - minor
      - The floorplan is for sixteen tiles. Eight symbols a tile is chosen only
        if six misses the planned size by far.
-     - First synthesis cell counts in runs/ for both sizes (planned, this
-       pass).
+     - First synthesis cell counts for both sizes (run record
+       first_synthesis).
    * - S1
      - A configuration packet between two blocks counted as an idle slot, so
        ``e(n)`` fell back to ``argmin SM_n`` and lost its look-ahead. With
@@ -210,11 +216,14 @@ decision of every block with the reference model.
        14 would be timed through tile 10 down to tile 1, about 1,109 ps
        against 862 ps.
      - serious
-     - Not built yet. The arcs are to be extracted for each ``tile_pos``
-       value and the model's arcs given conditions on ``tile_pos``, so that
-       the tied code enables only the real arcs. Top timing must then be
-       checked to honour them.
-     - Flat against hierarchical timing (planned).
+     - The tile's model is written once for each ``tile_pos`` value with the
+       code tied, and the sixteen models are merged with conditions on
+       ``tile_pos``, so that the tied code enables only the real arcs with
+       their own delays (integration notes, Hand-off views). The top's
+       timing honours the conditions. A first version that conditioned only
+       the worst arc of all positions left up to 221 ps against flat timing
+       and hid one structural path.
+     - Flat against hierarchical timing (run top-route-3).
    * - S3
      - The port delays named no clock reference. Counted from the ``clk``
        pin, the ``fec_*`` outputs fail. Their 400 ps of output delay, about
@@ -225,8 +234,8 @@ decision of every block with the reference model.
        the mean clock arrival at the top's port registers, and the chip's
        clock tree must balance the equalizer's and the FEC's registers to
        that arrival. The integration notes give the measured arrival.
-     - Sign-off timing check of the port budgets, on the top's constraints
-       (both planned).
+     - The sign-off's timing and port skew checks on the top's constraints
+       (runs top-route-2 and top-route-3).
    * - S4
      - The packet format and default levels were undefined. Field ``t[a][b]``
        could sit at 4a+b or 4b+a, so an equalizer and a decoder that chose
@@ -253,8 +262,9 @@ decision of every block with the reference model.
        and latency, and Budgets). This costs 224 flops in every tile, which
        only tile 7 uses, in place of the plan's fallback of operand registers
        at every level and four cycles.
-     - Every case, against the model with the new stages. Placed timing of
-       the level 3 lane paths (planned, this pass).
+     - Every case, against the model with the new stages. Timing of the
+       level 3 lane paths on the placed and routed top (runs top-route-2
+       and top-route-3).
    * - S6
      - With the tile's timing model made conditional on its position code,
        the placed top still failed by 113 ps on slot 15. It left the top's
@@ -266,8 +276,21 @@ decision of every block with the reference model.
        its boundary registers, over its own buffered wires (specification,
        Lanes). The tiles are unchanged. Tile 15, which has no node, no longer
        reads slot -1 through its decoder's default.
-     - Every case. Placed timing of the top with the tile's conditional
-       models (planned, this pass).
+     - Every case. Timing of the top with the tile's conditional models
+       (runs top-placement-1, top-route-2 and top-route-3).
+   * - S7
+     - At the top's second sign-off the level 2 lanes into tiles 3 and 11
+       missed by up to 16.4 ps. The tile's lane budgets, 362 ps out, 122 ps
+       through and 622 ps in, add up to more than the 862 ps of a path that
+       leaves a node register, passes one whole tile and ends in a node
+       product. The routed tile took 270 ps to the lane pin, 59 ps through
+       and 370 ps of setup into the product, and the clock's derates came on
+       top.
+     - serious
+     - The tile holds every path from a register to a lane pin to 180 ps from
+       the register's clock pin (specification, Budgets, Lanes). The slow
+       model's clock to ``west_lane_out[308]`` fell from 465 to 351 ps.
+     - The top's whole sign-off (run top-route-3).
 
 Status of the covers
 --------------------

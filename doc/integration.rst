@@ -25,12 +25,16 @@ View                          Contents
 ``mlse_top.sdc``              the top's constraints, both modes
 ============================  ==================================================
 
-The tile's timing models carry every lane and boundary-slot arc with a
-condition on the tile's position code ``tile_pos``. A tile whose ``tile_pos``
-is tied to a constant, as the top ties it to the tile's number, enables only
-the arcs that its netlist really has. If you time a tile with ``tile_pos``
-left open, every arc of every position is enabled and the lanes chain tiles
-that the netlist never chains.
+The tile's timing models are merged from sixteen models, one for each value
+of the tile's position code ``tile_pos``, each written with the code tied. An
+arc whose delay differs between positions appears once for each set of
+positions with its own tables, under a condition on ``tile_pos``, and an arc
+that a position does not have is absent there. A tile whose ``tile_pos`` is
+tied to a constant, as the top ties it to the tile's number, therefore sees
+exactly its own position's arcs and delays. The models have no arcs from
+``tile_pos`` itself. If you time a tile with ``tile_pos`` left open, every arc
+of every position is enabled and the lanes chain tiles that the netlist never
+chains.
 
 Placement
 ---------

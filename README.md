@@ -60,7 +60,8 @@ OpenROAD-flow-scripts with its ASAP7 platform, Verilator and Python 3.
 | `make ci` | the tests: function checks of both levels with mutants, the tile through placement with its checks and proof, early constraint checks of both levels |
 | `make bench` | the testbench at segment lengths 6 and 8 |
 | `make cases` | regenerate the testbench vectors from the model |
-| `make checks` | the four-state reset check |
+| `make checks` | the four-state reset check, and that the top's case analysis of constant tile inputs matches the RTL |
+| `make constants` | regenerate that case analysis (`constraints/mlse_top_constants.sdc`) from the RTL |
 | `make synth-tile synth-top` | synthesis of each level |
 | `make tile-place top-place` | the layout flows through placement |
 | `make signoff` | both levels from this checkout to GDS, the sign-off command and the own checks |
