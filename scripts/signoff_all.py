@@ -17,10 +17,14 @@ BUILD = [
     "layout-top",
 ]
 
+# Steps that run the sign-off command
+SIGNOFF_STEPS = {"signoff-tile", "signoff-top"}
+
 # Judging steps all run, and each failure is counted.
 JUDGE = [
     "signoff-top",
     "reset-check",
+    "constants-check",
     "tile-check",
     "tile-clock",
     "top-clock",
@@ -38,14 +42,19 @@ def run(target):
     with log.open("w") as handle:
         result = subprocess.run(["make", "--no-print-directory", target], cwd=ROOT,
                                 stdout=handle, stderr=subprocess.STDOUT)
-    status = "pass" if result.returncode == 0 else "FAIL"
-    print(f"signoff: {target:14s} {status} in {time.monotonic() - start:6.0f} s, "
-          f"log {log.relative_to(ROOT)}", flush=True)
     lines = log.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
-    for line in verdicts[-1:] or (lines[-12:] if result.returncode else []):
+    passed = result.returncode == 0
+    # A sign-off step passes only with SIGNOFF PASS; OPEN (failures under
+    # pending rows) and PARTIAL leave the level not signed off.
+    if target in SIGNOFF_STEPS:
+        passed = passed and bool(verdicts) and verdicts[-1].startswith("SIGNOFF PASS")
+    status = "pass" if passed else "FAIL"
+    print(f"signoff: {target:14s} {status} in {time.monotonic() - start:6.0f} s, "
+          f"log {log.relative_to(ROOT)}", flush=True)
+    for line in verdicts[-1:] or (lines[-12:] if not passed else []):
         print(f"    {line}")
-    return result.returncode == 0
+    return passed
 
 
 def main():
