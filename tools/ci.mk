@@ -34,7 +34,7 @@ ci-tile-constraint-names:
 # Tools that come with the machine and cannot be installed by a package
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SIGNOFF) $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQCHECK_EXE) verilator openroad; do \
+	@for tool in $(SIGNOFF) $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQCHECK_EXE) verilator openroad yosys; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed on this machine"; exit 1; }; \
 	done
 	@echo "ci: every tool is installed"
