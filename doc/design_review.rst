@@ -297,5 +297,8 @@ Status of the covers
 
 The nine testbench cases exist as vectors that the reference model writes, for
 both segment lengths, and the testbench passes all of them on the RTL at both
-lengths. None of the covers marked planned has run yet, and each will leave
-its figures in runs/ when it does.
+lengths. Every cover above has run, and the run records in runs/ hold their
+figures. Both levels pass their whole sign-off in runs tile-route-3 and
+top-route-3. The one cover that still misses its target is flat against
+hierarchical timing (S2, R14): 33.2 ps against 10 ps, on the tiles' own scan
+loops through the top, where the model is the pessimistic side.

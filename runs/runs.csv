@@ -18,3 +18,10 @@ tile-signoff-3,e83aff0,mlse_tile,signoff,19.8,0.0,8.4,,0,4342.4,whole sign-off w
 top-route-2,7ce417d,mlse_top,route,-56.9,-892.3,13.9,6,0,1326.6,final layout; router timer extracted; clock SS 462.0/76.3 ps; 0.9% SLVT; 4406 hold buffers; 79.3% utilization
 top-route-2,e83aff0,mlse_top,signoff,-15.6,-56.9,14.7,,0,1437.0,first whole sign-off: fails slack ir (14.3%) constrained crossings record; 468.2 mW
 top-route-2,7ce417d,mlse_top,signoff,-22.4,-66.9,13.1,,0,1371.3,second whole sign-off: ir 2.38% and crossings pass; open slack constrained record; clocks and ir fail on stale pending rows
+top-route-3-t1,65d65ff,mlse_top,signoff-timing,2.9,0.0,13.9,,,,old tile with the scan-pin and two-late-buffer changes then uncommitted; shift -634 ps on scan_en; 2338 tile inputs still unconstrained (pin names)
+tile-route-3,27cf611,mlse_tile,route,5.4,0.0,14.6,,0,,first layout with the lane launch bound and the hold repairs; own report without CRPR; clock 198.7-225.4 ps
+top-route-3-t2,3a27c49,mlse_top,signoff-timing,25.6,0.0,13.5,,,,tile of 27cf611 with conditioned views; slack constrained clocks pass; shift +2.2 ns
+tile-route-3,293c494,mlse_tile,route,-6.3,-144.4,18.3,,0,4567.9,own report at SS without CRPR: slot pass-through only; clock 186.8-225.6 ps; 13.0% SLVT; 34291 cells
+tile-route-3,293c494,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,whole sign-off with --record: SIGNOFF PASS; hold at SS +28.0; static drop 0.35%; 29.9 mW
+top-route-3,2d604ff,mlse_top,route,-1.2,-1.7,32.0,,0,,own report with merged views at SS without CRPR; cfg_level broadcast to tile 0; clock 482.4/88.8 ps
+top-route-3,7be4fe8,mlse_top,signoff,1.2,0.0,12.8,,0,1421.4,whole sign-off with --record: SIGNOFF PASS 29 checks; static drop VDD 2.30% VSS 2.46%; 487.2 mW; clock 482.4/88.8 ps

@@ -10,38 +10,44 @@ keeps the running state metrics and decides the block boundaries.
 
 ![Routed top: sixteen tiles in a row between the north and south bands](doc/images/mlse_top.png)
 
-**Status: not signed off.** The tile `mlse_tile` gives SIGNOFF PASS on its
-whole sign-off run. The top `mlse_top` is routed to a GDS but its sign-off
-still fails the items listed in `signoff/pending`, so the design as a whole
-is not signed off. Each figure below names the run that measured it and the
-commit it ran at; the run records are in `runs/`.
+**Status: both levels give SIGNOFF PASS on their whole sign-off runs, each
+recorded in `runs/signoff.csv`.** One target of the project's own checks is
+still missed: the tile's timing model agrees with flat timing within 33.2 ps,
+not 10 ps (see Open items). Each figure below names the run that measured it
+and the commit it ran at; the run records are in `runs/`.
 
 ## Targets and results
 
 | Target | Limit | Tile | Top | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 26 checks | not passed | tile-signoff-3 e83aff0, top-route-2 e83aff0 |
-| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | | testbench, e83aff0 |
-| Latency | at most 28 cycles, fixed | 20 cycles for every block | | testbench, e83aff0 |
-| Results against the model | bit-exact | 9 of 9 cases at segment lengths 6 and 8 | | testbench, e83aff0 |
-| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +19.8 ps | -22.4 ps, 6 ends | tile-signoff-3, top-route-2 |
-| Hold at FF | slack at least 0 | +8.4 ps | +13.1 ps | tile-signoff-3, top-route-2 |
-| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps | 194.7 to 219.3 ps, 24.6 ps | 462.0 ps, 76.3 ps | tile-route-2 6990e29, top-route-2 |
-| SLVT share | at most 25 % a level | 14.7 % | 0.9 % | tile-route-2, top-route-2 |
-| Static IR drop | tile 0.5 %, top 2.5 % a rail | 0.29 % | VDD 2.22 %, VSS 2.38 % | tile-signoff-3, top-route-2 |
-| Power (workload) | | 28.7 mW a tile | 468 mW with the tiles | tile-signoff-3, top-route-2 |
-| Cells | about 460,000 | 24,287 synthesized, 30,559 placed | | tile-route-2 |
-| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 180.900 um, 4.87:1, 56.9 % | 706.726 x 198.370 um, 3.56:1, 6.912 um | tile-route-2, top-route-2 |
-| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC 0, LVS clean | 0 violations, DRC 0, LVS clean | tile-signoff-3, top-route-2 |
-| Flat against model timing | within 10 ps | 221 ps at SS on a placed top | | flat timing check, 7a053d6 |
+| Sign-off | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | tile-route-3 293c494, top-route-3 7be4fe8 |
+| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | | testbench, 7be4fe8 |
+| Latency | at most 28 cycles, fixed | 20 cycles for every block | | testbench, 7be4fe8 |
+| Results against the model | bit-exact | 9 of 9 cases at segment lengths 6 and 8 | | testbench, 7be4fe8 |
+| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +3.6 ps | +1.2 ps | tile-route-3, top-route-3 |
+| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +12.8 ps (+31.8 ps) | tile-route-3, top-route-3 |
+| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +2.17 ns setup | tile-route-3, top-route-3 |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 482.4 ps, 88.8 ps | tile-route-3, top-route-3 (own clock scripts) |
+| SLVT share | at most 25 % a level | 13.0 % | 0.9 % | tile-route-3, top-route-3 |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 2.30 %, VSS 2.46 % | tile-route-3, top-route-3 |
+| Power (workload, TT) | | 29.9 mW a tile | 487 mW with the tiles | tile-route-3, top-route-3 |
+| Cells | about 460,000 | 24,587 synthesized, 34,291 placed | 2,773 synthesized, 13,200 placed; 396,003 in all levels | tile-route-3, top-route-3 |
+| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 4.88:1, 57.0 % at start, 71.0 % routed | 706.726 x 198.910 um, 3.55:1, channels 6.912 um, 79.3 % with the tiles | tile-route-3, top-route-3 |
+| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, no DRC marker judged, LVS clean | 0 violations, no DRC marker judged in 284 of 1,420 windows, LVS clean | tile-route-3, top-route-3 |
+| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 16 chains of 4,523 to 4,524 through both tile chains, shifted in simulation | tile-route-3, top-route-3 |
+| Flat against model timing | within 10 ps | | 33.2 ps at SS, 19.5 ps at FF (missed) | top-route-3 |
 
 ## Open items
 
-Every item that still fails stands in `signoff/pending` with its figure and
-cause. The main ones are the top's setup slack, its constraints on tile inputs
-that the tied position codes leave unused, and the agreement of the tile's
-timing model with flat timing, whose conditions on the position code select
-the right arcs but whose delays are still the worst over all positions.
+`signoff/pending` lists what is still open with its figure and cause. Only the
+flat timing target is: the worst differences are each tile's own
+`scan_out[0]` looped through the top into its `scan_in[1]`, where flat timing
+takes off clock pessimism common inside the tile that a Liberty model cannot,
+so the model is the pessimistic side. Other tile-boundary paths differ by up
+to 17 ps. In shift mode 1,584 tile pins a check are timed only by flat timing,
+because the tile's views are written in the functional mode; those paths meet
+with 320 ps or more. Three ways of writing the models were tried (run
+top-route-3).
 
 ## RTL freeze
 
