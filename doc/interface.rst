@@ -76,14 +76,14 @@ Default levels
 Reset loads ``t[a][b] = 5 L(b) + 2 L(a)``, with ``L`` = (-3, -1, +1, +3), which
 is a main cursor of 5 and a postcursor of 2 per level step:
 
-=====  =====  =====  =====  =====
+======  =====  =====  =====  =====
 a \\ b  0      1      2      3
-=====  =====  =====  =====  =====
-0      -21    -11    -1     9
-1      -17    -7     3      13
-2      -13    -3     7      17
-3      -9     1      11     21
-=====  =====  =====  =====  =====
+======  =====  =====  =====  =====
+0       -21    -11    -1     9
+1       -17    -7     3      13
+2       -13    -3     7      17
+3       -9     1      11     21
+======  =====  =====  =====  =====
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,20 +22,20 @@ netlist to GDS.
 Changes and what each run showed
 --------------------------------
 
-====  ===========================================  ============================================
-Run   Change                                       Result (sign-off, timing checks only)
-====  ===========================================  ============================================
-t1    constant tile inputs held by case analysis;  func setup +2.9 ps at SS (scan_in
-      each chain's scan pins above its tile;       passes, level 2 lanes +8.8 ps); shift
-      tiles 3 and 11 clocked two buffers late      setup -634 ps (scan_en); 2,338 inputs
-      (old tile)                                   still unconstrained: no pin matched
-t2    scan_en timed in the flow; pin names         setup +25.6 ps at SS, shift +2.2 ns,
-      matched; the tile's lane launch bound;       hold +13.5 ps at FF; constrained and
-      tiles 3 and 11 one buffer late again         clocks pass
-t3    the slot launch bound as well                slack passes
-final per-position merged views; padding beside   see the whole sign-off below
-      the complex gates; a closing route call
-====  ===========================================  ============================================
+=====  ===========================================  ============================================
+Run    Change                                       Result (sign-off, timing checks only)
+=====  ===========================================  ============================================
+t1     constant tile inputs held by case analysis;  func setup +2.9 ps at SS (scan_in
+       each chain's scan pins above its tile;       passes, level 2 lanes +8.8 ps); shift
+       tiles 3 and 11 clocked two buffers late      setup -634 ps (scan_en); 2,338 inputs
+       (old tile)                                   still unconstrained: no pin matched
+t2     scan_en timed in the flow; pin names         setup +25.6 ps at SS, shift +2.2 ns,
+       matched; the tile's lane launch bound;       hold +13.5 ps at FF; constrained and
+       tiles 3 and 11 one buffer late again         clocks pass
+t3     the slot launch bound as well                slack passes
+final  per-position merged views; padding beside    see the whole sign-off below
+       the complex gates; a closing route call
+=====  ===========================================  ============================================
 
 Constant tile inputs
 ~~~~~~~~~~~~~~~~~~~~
