@@ -142,5 +142,5 @@ views:
 	    cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS)/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done
-	cp constraints/mlse_tile.sdc constraints/mlse_top.sdc $(VIEWS)/
+	cp constraints/mlse_tile.sdc constraints/mlse_top.sdc constraints/mlse_top_constants.sdc $(VIEWS)/
 	@ls $(VIEWS)
