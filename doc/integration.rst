@@ -23,6 +23,9 @@ View                          Contents
 ``mlse_tile.v``               the tile's routed netlist
 ``*.spef``                    parasitics of each level at each corner
 ``mlse_top.sdc``              the top's constraints, both modes
+``mlse_top_constants.sdc``    the case analysis of the tile inputs that the
+                              top's ties hold constant, which ``mlse_top.sdc``
+                              reads from its own folder
 ============================  ==================================================
 
 The tile's timing models are merged from sixteen models, one for each value
