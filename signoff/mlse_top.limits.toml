@@ -59,3 +59,7 @@ min = 106.25
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 140580
