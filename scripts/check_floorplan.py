@@ -19,6 +19,8 @@ SCAN_CHAINS = 2
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_TOLERANCE = 0.5
 CLOCK_OFFSET_UM = 0.5
+# The specification's fixed tile outline in um
+OUTLINE_UM = (37.152, 181.440)
 
 
 class Checks:
@@ -190,6 +192,11 @@ def main():
                  f"MIN_ROUTING_LAYER {low}, MAX_ROUTING_LAYER {high}, within M1 to M6")
 
     # Outline
+    fixed = tuple(float(settings.get(name, "nan")) for name in ("TILE_DIE_WIDTH", "TILE_DIE_HEIGHT"))
+    checks.check("outline", abs(width - OUTLINE_UM[0]) < 0.0005 and abs(height - OUTLINE_UM[1]) < 0.0005
+                 and fixed == OUTLINE_UM,
+                 f"die {width:.3f} x {height:.3f} um, settings {fixed[0]:.3f} x {fixed[1]:.3f} um, "
+                 f"against the fixed {OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um")
     target_aspect = float(settings.get("TILE_ASPECT", "nan"))
     aspect = height / width
     checks.check("aspect", abs(aspect - target_aspect) <= ASPECT_TOLERANCE,

@@ -25,6 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
+# The outline is fixed; utilization and aspect are the targets it was derived
+# from, which the floorplan reports and checks.
+export TILE_DIE_WIDTH = 37.152
+export TILE_DIE_HEIGHT = 181.440
 export TILE_UTILIZATION = 57
 export TILE_ASPECT = 5
 export TILE_CORE_MARGIN = 0.54

@@ -3,8 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set aspect $::env(TILE_ASPECT)
 
 # Sum the netlist's cell area
 # Plain flops count at their scan twin's size, because the swap follows the
@@ -24,7 +22,13 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# Size the core
+# Fix the outline
+# The outline was derived once from the frozen netlist at 57 % starting
+# utilization and a 5:1 aspect, and is now fixed, so that every route of the
+# tile drops into the lane floorplan unchanged.
+set die_width $::env(TILE_DIE_WIDTH)
+set die_height $::env(TILE_DIE_HEIGHT)
+set margin $::env(TILE_CORE_MARGIN)
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -32,28 +36,21 @@ foreach lib [$db getLibs] {
   }
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {$scan_area / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-
-# Snap the die
-# Widths step by 0.432 um, which is whole sites and whole M5 tracks, so that
-# copies in a row land on the same grid; heights step by whole rows.
-set margin $::env(TILE_CORE_MARGIN)
-set width_step 0.432
-set die_width [expr {$width_step * round(($core_width + 2 * $margin) / $width_step)}]
-set rows [expr {round($core_height / $row_height)}]
+set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {$die_width - 2 * $margin}]
+if {abs($core_height + 2 * $margin - $die_height) > 0.0005} {
+  error [format "tile height %.3f um is not %d rows of %.3f um plus the margins" $die_height $rows $row_height]
+}
 set core_area [expr {$core_width * $core_height}]
 
 # Report the outline
 puts [format "Tile netlist: %d cells, %.1f um2, %d plain flops" [llength [$block getInsts]] $netlist_area $flops]
 puts [format "Tile after scan swap: %.1f um2" $scan_area]
 puts [format "Tile die: %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height $core_width $core_height $rows]
-puts [format "Tile aspect %.2f, starting utilization %.1f %% (netlist alone %.1f %%)" \
-  [expr {$die_height / $die_width}] [expr {100.0 * $scan_area / $core_area}] [expr {100.0 * $netlist_area / $core_area}]]
+puts [format "Tile aspect %.2f, starting utilization %.1f %% (netlist alone %.1f %%) against %s %%" \
+  [expr {$die_height / $die_width}] [expr {100.0 * $scan_area / $core_area}] [expr {100.0 * $netlist_area / $core_area}] \
+  $::env(TILE_UTILIZATION)]
 
 # Hand the outline to the flow, which makes the rows from it
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
