@@ -16,11 +16,18 @@ set position ""
 if {[info exists ::env(TILE_POSITION)]} {
   set position $::env(TILE_POSITION)
 }
-set suffix [expr {$position eq "" ? "" : "_$position"}]
 
-# Read the func constraints without driving cells
+# Read the mode's constraints without driving cells
 # A driving cell on the clock port would be counted into every arc.
-set ::TIMING_MODE func
+set mode func
+if {[info exists ::env(TILE_MODE)]} {
+  set mode $::env(TILE_MODE)
+}
+if {$mode ni {func shift}} {
+  error "TILE_MODE must be func or shift, not $mode"
+}
+set ::TIMING_MODE $mode
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}][expr {$position eq "" ? "" : "_$position"}]
 set ::TIMING_VIEW 1
 set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(TILE_SDC)
