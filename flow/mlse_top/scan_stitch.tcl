@@ -1,9 +1,11 @@
 # Top scan chains
 
-# Chain i already runs from scan_in[i] through both chains of tile i, whose
-# last scan_out pin drives scan_out[i]. The top's flops are cut into one share
-# a chain, west to east, and each share goes in between that tile pin and the
-# port.
+# Chain i runs from scan_in[i] through both chains of tile i, whose last
+# scan_out pin drives scan_out[i]. The top's flops are cut into one share a
+# chain, west to east, and each share goes in between the tile's two chains.
+# Between the chains, no scan path leaves a tile and comes back into it, so
+# that the tile's timing model times every scan path as flat timing does: a
+# model cannot remove the clock pessimism common inside the tile.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -43,21 +45,6 @@ proc connect_si {inst net} {
     $si disconnect
   }
   $si connect $net
-}
-
-# Find a flop whose data comes straight from an asynchronous-clear flop
-# Such a flop is the register behind the reset synchronizer.
-proc after_synchronizer {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match DFFASR* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Follow a net through repeaters to the port that it reaches
@@ -136,35 +123,30 @@ foreach inst $flops {
   $se connect $scan_en
 }
 
-# Stitch each chain's share between its tile and its port
+# Stitch each chain's share between the two chains of its tile
 set total_length 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set tile [lindex $tiles $chain]
+  set first_out [$tile findITerm "scan_out\[0\]"]
+  set second_in [$tile findITerm "scan_in\[1\]"]
   set tile_out [$tile findITerm "scan_out\[1\]"]
-  set tail_net [$tile_out getNet]
-  if {[reached_port $tail_net] ne "scan_out\[$chain\]"} {
+  set head_net [$first_out getNet]
+  if {$head_net eq "NULL" || [$second_in getNet] ne $head_net} {
+    error "SCAN: [$tile getName]/scan_out\[0\] does not drive its own scan_in\[1\]"
+  }
+  if {[reached_port [$tile_out getNet]] ne "scan_out\[$chain\]"} {
     error "SCAN: [$tile getName]/scan_out\[1\] does not reach scan_out\[$chain\]"
   }
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
 
-  # Order the share back from the port, so that the chain ends at the flop nearest it
-  # The path to the port has only the port budget in func, the one from the tile a whole cycle.
-  set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-  set port_centre [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-  set order [lreverse [nearest_order [lrange $flops $first $last] $port_centre]]
+  # Order the share from the tile's first chain, always to the nearest flop
+  set order [nearest_order [lrange $flops $first $last] [iterm_centre $first_out]]
 
-  # Keep the register behind the reset synchronizer off the end of the chain
-  if {[after_synchronizer [lindex $order end]] && [llength $order] > 1} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
-
-  # Feed the first flop from the tile
-  $tile_out disconnect
-  set head_net [odb::dbNet_create $block "scan_top_${chain}_head"]
-  $tile_out connect $head_net
+  # Feed the first flop from the tile's first chain
+  $second_in disconnect
   connect_si [lindex $order 0] $head_net
-  set length [distance [iterm_centre $tile_out] [centre [lindex $order 0]]]
+  set length [distance [iterm_centre $first_out] [centre [lindex $order 0]]]
 
   # Chain each flop's QN into the next SI
   set previous [lindex $order 0]
@@ -174,22 +156,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # Drive the tile's old net to the port from the last flop, through a buffer beside it
+  # Drive the tile's second chain from the last flop, through a buffer beside it
   lassign [centre $previous] x y
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_share_${chain}_buffer"]
+  set tail_net [odb::dbNet_create $block "scan_share_${chain}_tail"]
   [$buffer findITerm A] connect [pin_net $previous QN]
   [$buffer findITerm Y] connect $tail_net
+  $second_in connect $tail_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set length [expr {$length + [distance [centre $previous] [iterm_centre $second_in]]}]
 
   set total_length [expr {$total_length + $length}]
   set x_first [lindex [centre [lindex $flops $first]] 0]
   set x_last [lindex [centre [lindex $flops $last]] 0]
   set tile_box [$tile getBBox]
-  puts [format "Scan chain %d: %s, %d top flops from x %.1f to %.1f um (tile %.1f to %.1f um), %.0f um, ends at %s" \
+  puts [format "Scan chain %d: %s chain 0, %d top flops from x %.1f to %.1f um (tile %.1f to %.1f um), %.0f um, %s chain 1" \
     $chain [$tile getName] [llength $order] [expr {$x_first / double($dbu)}] [expr {$x_last / double($dbu)}] \
     [expr {[$tile_box xMin] / double($dbu)}] [expr {[$tile_box xMax] / double($dbu)}] \
-    [expr {$length / double($dbu)}] [$previous getName]]
+    [expr {$length / double($dbu)}] [$tile getName]]
 }
 puts [format "Scan chains: %d top flops in %d chains, %.0f um between neighbours" $count $chains \
   [expr {$total_length / double($dbu)}]]
