@@ -56,6 +56,7 @@ module mlse_tb;
   int cycles_run = 0;
   int errors = 0;
   int checks = 0;
+  int hold_checks = 0;
   bit finished = 0;
   real watchdog_ns = 0.0;
 
@@ -111,8 +112,8 @@ module mlse_tb;
       $display("FIGURE throughput_gbd %0.3f", throughput);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
-    $display("%0d cycles, %0d blocks accepted, %0d delivered, latency %0d to %0d, %0d output checks, %0d errors",
-             cycles_run, accepted_count, delivered_count, latency_min, latency_max, checks, errors);
+    $display("%0d cycles, %0d blocks accepted, %0d delivered, latency %0d to %0d, %0d output checks, %0d hold checks, %0d errors",
+             cycles_run, accepted_count, delivered_count, latency_min, latency_max, checks, hold_checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -222,6 +223,22 @@ module mlse_tb;
     end
   endtask
 
+  // Check the output stage's gate: fec_data loads only at an edge that sets fec_valid
+  // It holds across idle cycles and resets, so any other change is a wrong enable. The
+  // check starts one edge after reset is first applied, when the output registers are known.
+  task automatic check_output_hold(int cycle, logic [191:0] held);
+    int index;
+    if (!bookkeeping_live) begin
+      return;
+    end
+    hold_checks++;
+    if (fec_valid !== 1'b1 && fec_data !== held) begin
+      index = first_decision_difference(fec_data, held);
+      fail($sformatf("cycle %0d: fec_data changed with fec_valid %b, first at decision %0d (%0d to %0d)",
+                     cycle, fec_valid, index, held[2*index +: 2], fec_data[2*index +: 2]));
+    end
+  endtask
+
   // Read plusargs and vectors
   function automatic bit load_case();
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -296,6 +313,7 @@ module mlse_tb;
 
   // Drive every line and check the edge that follows it
   task automatic run_case();
+    logic [191:0] held;
     if (!load_case()) begin
       return;
     end
@@ -305,12 +323,14 @@ module mlse_tb;
       apply_inputs(cycle);
       accept_block(cycle);
       #(low_ps / 1000.0);
+      held = fec_data;
       clk = 1;
       edge_time = $realtime;
       #(high_ps / 1000.0);
       clk = 0;
       cycles_run++;
       check_outputs(cycle);
+      check_output_hold(cycle, held);
       check_latency(cycle);
       if (errors >= ERROR_LIMIT) begin
         $display("stopping at cycle %0d after %0d errors", cycle, errors);
@@ -325,6 +345,9 @@ module mlse_tb;
     // Check that the run delivered every block
     if (checks == 0) begin
       fail("no output was checked");
+    end
+    if (hold_checks == 0) begin
+      fail("fec_data was never checked for holding");
     end
     if (delivered_count == 0) begin
       fail("no block was delivered");
