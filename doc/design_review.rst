@@ -9,7 +9,8 @@ plan and the requirements later added the four cases S1 to S4. Nothing in that
 second reading was run. The first synthesis of the tile and the first placed
 top then showed the cases S5 and S6, which changed the pipeline and the
 boundary buses, and each change was checked in the same way. The top's second
-sign-off showed S7, which changed a budget of the tile.
+sign-off showed S7, which changed a budget of the tile, and flat timing of the
+routed top showed S8, which changed the order of the scan chains.
 
 Findings
 --------
@@ -291,6 +292,20 @@ decision of every block with the reference model.
        the register's clock pin (specification, Budgets, Lanes). The slow
        model's clock to ``west_lane_out[308]`` fell from 465 to 351 ps.
      - The top's whole sign-off (run top-route-3).
+   * - S8
+     - Flat timing of the routed top differed from the tile models by 33.2 ps
+       at SS and 19.5 ps at FF on each tile's ``scan_out[0]``, which the top
+       wired straight back into the same tile's ``scan_in[1]``. Flat timing
+       removes 63 ps of clock pessimism common to both flops inside the
+       tile. A Liberty model can only remove it up to the tile's ``clk`` pin
+       (30 ps), so such a path always differs from flat timing.
+     - minor
+     - The top's share of each chain now sits between the tile's two chains,
+       so every scan path that leaves a tile ends in a top flop, and every
+       path into a tile starts at one (specification, Clocks, resets and
+       modes). The chains keep their lengths.
+     - Flat against hierarchical timing in both modes, and the scan shift
+       simulation of the top (run top-route-4).
 
 Status of the covers
 --------------------

@@ -141,7 +141,8 @@ Scan
 ~~~~
 
 In shift mode (``scan_en`` high) chain ``i`` runs from ``scan_in[i]`` through the
-two chains of tile ``i`` and a share of the top's flops to ``scan_out[i]``.
+first chain of tile ``i``, a share of the top's flops and the tile's second
+chain to ``scan_out[i]``.
 Chains invert on each scan flop, so a flush pattern leaves inverted where the
 chain holds an odd number of flops. The synchronizer stages are not on a
 chain. In functional mode ``scan_out`` carries the last flop of each chain.

@@ -270,6 +270,12 @@ except the two stages of the reset synchronizer, which need an asynchronous
 clear that no ASAP7 scan flop has. ``scan_en`` is held at 0 in ``func`` and timed
 as an input in ``shift``. The test enable of every clock gate is ``scan_en``.
 
+The top has one scan chain for each tile. Chain ``i`` runs from ``scan_in[i]``
+through the first chain of tile ``i``, then through the top's share of its own
+flops, about 60, then through the tile's second chain to ``scan_out[i]``. With
+the top's share between the tile's chains, every scan path that leaves a tile
+ends in a top flop, so the tile's timing model times it as flat timing does.
+
 ``rst_n`` is asserted asynchronously at the top pin and released through the
 two-stage synchronizer. A scan flop after the synchronizer is the internal
 reset. It resets the top's logic synchronously and drives ``rst_n`` of every
@@ -299,9 +305,14 @@ edge, are its power pins.
 
 The tile's synthesis at six symbols gives 3,363 um2 of cells, and the scan
 flops add about 325 um2. At 57 % that asks for a core of about 6,470 um2, which
-at 5:1 is about 36 x 180 um. The die is 37.152 x 180.900 um, an aspect of
-4.87, with 56.9 % of the core covered at the start. Placement, the clock tree,
-repair and hold buffers take it to about 68 %.
+at 5:1 is about 36 x 180 um. Widths step by 0.432 um (whole sites and M5
+tracks) and heights by whole rows of 0.270 um, with a 0.540 um margin. The
+tile's outline is fixed at 37.152 x 181.440 um (6,741 um2, 668 rows), an aspect
+of 4.88, derived once from the frozen netlist. The frozen netlist covers 57.0 %
+of that core at the start (3,707 um2 with scan flops over 6,506 um2). The
+floorplan script sets these numbers, and the floorplan check fails on any
+other outline, so that every route drops into the lane floorplan unchanged.
+Placement, the clock tree, repair and hold buffers take it to about 71 %.
 
 Top
 ~~~
@@ -317,9 +328,12 @@ registers. The top routes signals on M1 to M7 (M7 also crosses the tiles) and
 carries power on M8 and M9, reaching the tiles' M6 pins through M7 straps.
 
 Sixteen tiles of 37.152 um at a pitch of 44.064 um leave channels of 6.912 um,
-under the limit of 8 um, and a row of about 706 um. The bands of about 10 um
-and 5 um and the margins make the top about 200 um high, an aspect of about
-3.5:1.
+under the limit of 8 um, and a row of 705.1 um. End strips of 3 um and a 1 um
+margin give a width of 706.726 um. The tiles' 181.440 um, a south band of 5 um
+and a north band of 10 um on whole rows and the margins give a height of
+198.910 um. The top's outline is fixed at 706.726 x 198.910 um (140,575 um2),
+an aspect of 3.55:1. The floorplan script derives the outline from the tiles,
+channels and bands and stops on any other result.
 
 Power sources
 ~~~~~~~~~~~~~

@@ -36,6 +36,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
 
 # Outline
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+# The outline is fixed; the tiles, channels and bands below must give exactly this.
+export TOP_DIE_WIDTH = 706.726
+export TOP_DIE_HEIGHT = 198.910
 export TOP_CHANNEL_WIDTH = 7.0
 export TOP_CHANNEL_MAX = 8.0
 export TOP_NORTH_BAND = 10.0

@@ -95,6 +95,11 @@ set rows [expr {($::top_tile_y + $tile_height + $north_band - $core_y0 + $row_he
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set die_y1 [expr {$core_y1 + $margin}]
 
+# Hold the outline to the fixed one
+# The tiles, channels and bands must give exactly the top's fixed outline.
+if {[microns $die_x1] != [format %.3f $::env(TOP_DIE_WIDTH)] || [microns $die_y1] != [format %.3f $::env(TOP_DIE_HEIGHT)]} {
+  error "the row gives a die of [microns $die_x1] x [microns $die_y1] um, not the fixed $::env(TOP_DIE_WIDTH) x $::env(TOP_DIE_HEIGHT) um"
+}
 set ::env(DIE_AREA) "0 0 [microns $die_x1] [microns $die_y1]"
 set ::env(CORE_AREA) "[microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]"
 puts "Die $::env(DIE_AREA), core $::env(CORE_AREA)"
