@@ -48,19 +48,32 @@ constants-check:
 
 # Tile views for the top, merged from the models of every position
 # Conditions on tile_pos select each position's own tables. The position
-# models have no arcs from tile_pos, which the top ties.
+# models have no arcs from tile_pos, which the top ties. Each mode is merged
+# on its own, and the view for both modes holds the shift model's extra arcs
+# under a condition on scan_en, which func holds low.
 TILE_TOP_VIEWS ?= build/mlse_tile/views-top
+TILE_CORNERS = ss tt ff
 
 # Write the position models first, eight side by side, then merge them
 .PHONY: tile-top-views
 tile-top-views: tile-position-views
-	$(MAKE) --no-print-directory $(foreach corner,ss tt ff,$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib) \
+	$(MAKE) --no-print-directory $(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(TILE_TOP_VIEWS)/mlse_tile_$(corner)_$(mode).lib)) \
+	  $(foreach corner,$(TILE_CORNERS),$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib) \
 	  $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds
 
-$(TILE_TOP_VIEWS)/mlse_tile_%.lib: $(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_%_$(position).lib) \
+$(TILE_TOP_VIEWS)/mlse_tile_%_func.lib: $(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_%_$(position).lib) \
   scripts/liberty_merge.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/liberty_merge.py --output $@ $(filter %.lib,$^)
+
+$(TILE_TOP_VIEWS)/mlse_tile_%_shift.lib: $(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_%_shift_$(position).lib) \
+  scripts/liberty_merge.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_merge.py --output $@ $(filter %.lib,$^)
+
+$(foreach corner,$(TILE_CORNERS),$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib): $(TILE_TOP_VIEWS)/mlse_tile_%.lib: \
+  $(TILE_TOP_VIEWS)/mlse_tile_%_func.lib $(TILE_TOP_VIEWS)/mlse_tile_%_shift.lib scripts/liberty_modes.py scripts/liberty_merge.py
+	$(PYTHON) scripts/liberty_modes.py --func $(word 1,$^) --shift $(word 2,$^) --output $@
 
 $(TILE_TOP_VIEWS)/mlse_tile.%: build/mlse_tile/views/mlse_tile.%
 	@mkdir -p $(@D)

@@ -71,6 +71,39 @@ if {$position ne ""} {
   }
 }
 
+# Hold the inputs that the top holds at this position
+# The top's row-end ties and root cut reach some tile inputs as constants,
+# listed by the top's case analysis. Flat timing then takes the kit's
+# state-dependent arcs for those side inputs, so a position's model holds them
+# too, or it would keep the slowest state of every such gate.
+if {$position ne "" && [info exists ::env(TILE_CONSTANTS)]} {
+  set held 0
+  set prefix "g_tile\[$position\].u_tile/"
+  set source [open $::env(TILE_CONSTANTS) r]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^set_case_analysis ([01]) \[get_pins \{(.*)\}\]$} $line -> value names]} {
+      continue
+    }
+    set ports {}
+    foreach name $names {
+      if {[string first $prefix $name] == 0} {
+        lappend ports [string range $name [string length $prefix] end]
+      }
+    }
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set found [get_ports $ports]
+    if {[llength $found] != [llength $ports]} {
+      error "TILE_CONSTANTS: [llength $ports] ports named at position $position, [llength $found] found"
+    }
+    set_case_analysis $value $found
+    incr held [llength $found]
+  }
+  close $source
+  puts "Held $held inputs that the top holds at position $position"
+}
+
 # Write the views
 set model $::env(TILE_VIEWS)/mlse_tile_$corner$suffix.lib
 write_timing_model -library_name mlse_tile_$corner $model
