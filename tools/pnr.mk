@@ -105,22 +105,26 @@ tile-views:
 	done
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/mlse_tile.gds
 
-# Timing views with the position code tied, for each position at each corner
+# Timing views with the position code tied, for each position at each corner in both modes
+# A view's name is mlse_tile_CORNER_POSITION.lib in func and mlse_tile_CORNER_shift_POSITION.lib in shift.
 # Each session is one corner on one thread, and eight run side by side.
 TILE_POSITION_VIEWS := $(TILE_BUILD)/views-position
 TILE_POSITIONS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 TILE_POSITION_JOBS ?= 8
 TILE_LOGS := $(TILE_FLOW)/logs/asap7/mlse_tile/base
-TILE_POSITION_LIBS := $(foreach corner,ss tt ff,$(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_$(corner)_$(position).lib))
+TILE_POSITION_LIBS := $(foreach corner,ss tt ff,$(foreach mode,_ _shift_,$(foreach position,$(TILE_POSITIONS),$(TILE_POSITION_VIEWS)/mlse_tile_$(corner)$(mode)$(position).lib)))
 
 tile-position-views:
 	$(MAKE) --no-print-directory -C $(PNR_PROJECT) -j $(TILE_POSITION_JOBS) PNR_THREADS=1 $(TILE_POSITION_LIBS)
 
-$(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(PNR_PROJECT)/flow/mlse_tile/write_views.tcl
+TILE_CONSTANTS := $(PNR_PROJECT)/constraints/mlse_top_constants.sdc
+
+$(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(PNR_PROJECT)/flow/mlse_tile/write_views.tcl $(TILE_CONSTANTS)
 	@mkdir -p $(@D) $(TILE_REPORTS)
 	@echo "Position view $*: started"
-	@TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$(word 1,$(subst _, ,$*)) TILE_POSITION=$(word 2,$(subst _, ,$*)) \
-	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(@D) \
+	@TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$(word 1,$(subst _, ,$*)) TILE_POSITION=$(lastword $(subst _, ,$*)) \
+	  TILE_MODE=$(if $(word 3,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),func) \
+	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(@D) TILE_CONSTANTS=$(TILE_CONSTANTS) \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
