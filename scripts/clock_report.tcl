@@ -11,7 +11,8 @@ proc setting {name default} {
   }
   return $default
 }
-set corners [setting CLOCK_CORNERS "ss tt ff"]
+set corner [setting CLOCK_CORNERS ss]
+set judged_corner [setting CLOCK_JUDGED_CORNER ss]
 lassign [setting CLOCK_WINDOW "170 230"] window_low window_high
 set skew_limit [setting CLOCK_SKEW 80]
 set parasitics [setting CLOCK_PARASITICS extract]
@@ -19,17 +20,26 @@ set report_file [setting CLOCK_REPORT /dev/stdout]
 set libraries [dict create ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES]
 set failures {}
 
-# Load every corner's cells
-puts "CLOCK: corners $corners, window $window_low to $window_high ps, skew $skew_limit ps"
-define_corners {*}$corners
-foreach corner $corners {
-  if {![dict exists $libraries $corner]} {
-    puts "CLOCK: FAIL, no libraries for corner $corner"
-    exit 1
-  }
-  foreach lib [setting [dict get $libraries $corner] ""] {
-    read_liberty -corner $corner $lib
-  }
+# Load one corner's cells
+# Time each corner in a session of its own, as the view writer does, because
+# several corners in one session gave the tile's views the slow corner's delays.
+if {[llength $corner] != 1} {
+  puts "CLOCK: FAIL, CLOCK_CORNERS names [llength $corner] corners; run one session for each"
+  exit 1
+}
+if {![dict exists $libraries $corner]} {
+  puts "CLOCK: FAIL, no libraries for corner $corner"
+  exit 1
+}
+set judged [expr {$corner eq $judged_corner}]
+if {$judged} {
+  puts "CLOCK: corner $corner, window $window_low to $window_high ps, skew $skew_limit ps"
+} else {
+  puts "CLOCK: corner $corner, reported only, since the targets stand at $judged_corner"
+}
+define_corners $corner
+foreach lib [setting [dict get $libraries $corner] ""] {
+  read_liberty -corner $corner $lib
 }
 
 # Load the layout
@@ -106,6 +116,38 @@ if {[llength $pins] == 0} {
   lappend failures "no register clock pins"
 }
 
+# Port registers, one stage from a data port
+# The clock, scan enable and the tied position code are left out, as they
+# carry no port budget.
+set clock_pin_of [dict create]
+foreach pin $pins {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|scan_en|tile_pos.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_register_names [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[string first / [get_full_name $pin]] >= 0} {
+    dict set port_register_names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set port_pins {}
+foreach name [dict keys $port_register_names] {
+  if {[dict exists $clock_pin_of $name]} {
+    lappend port_pins [dict get $clock_pin_of $name]
+  }
+}
+puts "CLOCK: [llength $port_pins] port registers"
+if {[llength $port_pins] == 0} {
+  puts "CLOCK: FAIL, no port registers"
+  exit 1
+}
+
 # Rising clock latency at a pin, midway between early and late
 proc latency {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -145,34 +187,38 @@ proc branch_head {pin} {
   return [$inst getName]
 }
 
-# Measure each corner
+# Measure the corner
 set out [open $report_file w]
 puts $out "Clock insertion and skew: $layout"
 puts $out "Parasitics: $parasitics"
-puts $out [format "Window %s to %s ps, skew at most %s ps, %d register clock pins" \
-  $window_low $window_high $skew_limit [llength $pins]]
+if {$judged} {
+  puts $out [format "Window %s to %s ps, skew at most %s ps, %d register clock pins" \
+    $window_low $window_high $skew_limit [llength $pins]]
+} else {
+  puts $out [format "Reported only: the targets stand at %s. %d register clock pins" $judged_corner [llength $pins]]
+}
 puts $out ""
 puts $out [format "%-6s  %8s  %8s  %8s  %8s  %12s  %s" Corner "Min" "Mean" "Max" "Skew" "Derated span" Result]
-set branch_corner [lindex $corners 0]
 set branches {}
-foreach corner $corners {
-  set values {}
-  set earliest {}
-  set latest {}
-  foreach pin $pins {
-    lassign [latency $pin $corner] middle early late
-    lappend values $middle
-    lappend earliest $early
-    lappend latest $late
-    if {$corner eq $branch_corner && [info exists ::env(CLOCK_BRANCHES)]} {
-      dict lappend branches [branch_head $pin] $middle
-    }
+set values {}
+set earliest {}
+set latest {}
+foreach pin $pins {
+  lassign [latency $pin $corner] middle early late
+  lappend values $middle
+  lappend earliest $early
+  lappend latest $late
+  if {[info exists ::env(CLOCK_BRANCHES)]} {
+    dict lappend branches [branch_head $pin] $middle
   }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set skew [expr {$high - $low}]
-  set span [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
+}
+set low [tcl::mathfunc::min {*}$values]
+set high [tcl::mathfunc::max {*}$values]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set skew [expr {$high - $low}]
+set span [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
+set result reported
+if {$judged} {
   set result PASS
   if {$low < $window_low || $high > $window_high} {
     set result FAIL
@@ -182,14 +228,35 @@ foreach corner $corners {
     set result FAIL
     lappend failures [format "%s skew %.1f ps, over %s" $corner $skew $skew_limit]
   }
-  puts $out [format "%-6s  %8.1f  %8.1f  %8.1f  %8.1f  %12.1f  %s" $corner $low $mean $high $skew $span $result]
-  puts [format "CLOCK: %s insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, %s" \
-    $corner $low $mean $high $skew $result]
 }
+puts $out [format "%-6s  %8.1f  %8.1f  %8.1f  %8.1f  %12.1f  %s" $corner $low $mean $high $skew $span $result]
+puts [format "CLOCK: %s insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, %s" \
+  $corner $low $mean $high $skew $result]
 
-# List the branches at the first corner
+# Port registers and the reference of the port budgets
+# The constraints count every port budget from the register that
+# at_mean_arrival picks, the one nearest the mean arrival of all registers.
+set port_values [lmap pin $port_pins {lindex [latency $pin $corner] 0}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+set reference_words [at_mean_arrival clk]
+set reference [lindex $reference_words end]
+if {[llength $reference_words] != 4} {
+  lappend failures "at_mean_arrival gave no reference register"
+  set reference_text "none"
+} else {
+  lassign [latency $reference $corner] reference_middle reference_early reference_late
+  set reference_text [format "%s, %.1f ps (early %.1f, late %.1f)" [get_full_name $reference] \
+    $reference_middle $reference_early $reference_late]
+}
+puts $out ""
+puts $out [format "Port registers: %d, mean arrival %.1f ps, %.1f to %.1f ps" [llength $port_pins] $port_mean \
+  [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values]]
+puts $out "Reference of the port budgets: $reference_text"
+puts [format "CLOCK: %s port registers mean %.1f ps; reference %s" $corner $port_mean $reference_text]
+
+# List the branches
 if {[dict size $branches]} {
-  puts $out "\nBranches at $branch_corner, by the gate or tap that heads them"
+  puts $out "\nBranches at $corner, by the gate or tap that heads them"
   puts $out [format "%-60s  %5s  %8s  %8s" Head Flops Min Max]
   foreach {head values} [lsort -stride 2 -index 0 $branches] {
     puts $out [format "%-60s  %5d  %8.1f  %8.1f" $head [llength $values] \
@@ -206,6 +273,12 @@ if {[llength $failures]} {
   }
   close $out
   exit 1
+}
+if {!$judged} {
+  puts $out "REPORTED"
+  close $out
+  puts "CLOCK: $corner reported"
+  exit 0
 }
 puts $out "PASS"
 close $out
