@@ -22,13 +22,29 @@ proc fail {message} {
   exit 1
 }
 
-set corners [setting CLOCK_CORNERS ss]
+set corner [setting CLOCK_CORNERS ss]
+set judged_corner [setting CLOCK_JUDGED_CORNER ss]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 595]
 set skew_limit [setting CLOCK_SKEW_LIMIT 100]
 set report_file [setting CLOCK_REPORT /dev/stdout]
 set tile_views [setting TOP_TILE_VIEWS]
 set kit_libraries [dict create ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES]
-puts "TOP CLOCK: corners $corners, insertion at most $insertion_limit ps, skew at most $skew_limit ps"
+
+# Take one corner a session
+# Time each corner in a session of its own, as the view writer does, because
+# several corners in one session gave the tile's views the slow corner's delays.
+if {[llength $corner] != 1} {
+  fail "CLOCK_CORNERS names [llength $corner] corners; run one session for each"
+}
+if {![dict exists $kit_libraries $corner]} {
+  fail "no libraries for corner $corner"
+}
+set judged [expr {$corner eq $judged_corner}]
+if {$judged} {
+  puts "TOP CLOCK: corner $corner, insertion at most $insertion_limit ps, skew at most $skew_limit ps"
+} else {
+  puts "TOP CLOCK: corner $corner, reported only, since the targets stand at $judged_corner"
+}
 
 # Read a tile model's rising insertion tables from its clock pin
 proc insertion_tables {path} {
@@ -81,21 +97,15 @@ proc look_up {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}]
 }
 
-# Load the cells and the tile model of each corner
-define_corners {*}$corners
-set tables [dict create]
-foreach corner $corners {
-  if {![dict exists $kit_libraries $corner]} {
-    fail "no libraries for corner $corner"
-  }
-  foreach lib [setting [dict get $kit_libraries $corner]] {
-    read_liberty -corner $corner $lib
-  }
-  set model $tile_views/mlse_tile_$corner.lib
-  dict set tables $corner [insertion_tables $model]
-  read_liberty -corner $corner $model
-  puts "TOP CLOCK: tile model $model"
+# Load the cells and the tile model of the corner
+define_corners $corner
+foreach lib [setting [dict get $kit_libraries $corner]] {
+  read_liberty -corner $corner $lib
 }
+set model $tile_views/mlse_tile_$corner.lib
+set tables [insertion_tables $model]
+read_liberty -corner $corner $model
+puts "TOP CLOCK: tile model $model"
 
 # Load the routed top
 set layout [setting CLOCK_DB]
@@ -178,12 +188,41 @@ if {[llength $tile_pins] != $tile_count} {
   fail "[expr {$tile_count - [llength $tile_pins]}] tiles get no clock"
 }
 
-# Rising clock arrival at a pin, midway between early and late
-proc arrival {pin corner} {
+# Port registers of the equalizer and the FEC
+set clock_pin_of [dict create]
+foreach pin $flop_pins {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_register_names [dict create]
+foreach pin [concat [get_fanout -from [get_ports eq_*] -endpoints_only -flat] \
+  [get_fanin -to [get_ports fec_*] -startpoints_only -flat]] {
+  if {[string first / [get_full_name $pin]] >= 0} {
+    dict set port_register_names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set port_pins {}
+foreach name [dict keys $port_register_names] {
+  if {[dict exists $clock_pin_of $name]} {
+    lappend port_pins [dict get $clock_pin_of $name]
+  }
+}
+puts "TOP CLOCK: [llength $port_pins] port registers of eq_* and fec_*"
+if {[llength $port_pins] == 0} {
+  fail "no port registers on eq_* or fec_*"
+}
+
+# Rising clock arrival at a pin, early and late
+proc arrival_range {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     fail "no rising clock arrival at [get_full_name $pin] in $corner"
   }
+  return [list $early $late]
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc arrival {pin corner} {
+  lassign [arrival_range $pin $corner] early late
   return [expr {($early + $late) / 2.0}]
 }
 
@@ -196,66 +235,90 @@ proc rise_slew {pin corner} {
   return $greatest
 }
 
-# Measure each corner
+# Measure the corner
 set out [open $report_file w]
 puts $out "Top clock insertion and skew: $layout"
 puts $out "Parasitics: $spef"
-puts $out "Limits: insertion at most $insertion_limit ps, skew at most $skew_limit ps, over the top's flops and every tile register"
+if {$judged} {
+  puts $out "Limits: insertion at most $insertion_limit ps, skew at most $skew_limit ps, over the top's flops and every tile register"
+} else {
+  puts $out "Reported only: the targets stand at $judged_corner"
+}
 set misses {}
-foreach corner $corners {
-  set corner_tables [dict get $tables $corner]
 
-  # Top flops
-  set earliest_flop ""
-  set latest_flop ""
-  foreach pin $flop_pins {
-    set time [arrival $pin $corner]
-    if {$earliest_flop eq "" || $time < [lindex $earliest_flop 0]} {
-      set earliest_flop [list $time [get_full_name $pin]]
-    }
-    if {$latest_flop eq "" || $time > [lindex $latest_flop 0]} {
-      set latest_flop [list $time [get_full_name $pin]]
-    }
+# Top flops
+set earliest_flop ""
+set latest_flop ""
+set flop_sum 0.0
+foreach pin $flop_pins {
+  set time [arrival $pin $corner]
+  set flop_sum [expr {$flop_sum + $time}]
+  if {$earliest_flop eq "" || $time < [lindex $earliest_flop 0]} {
+    set earliest_flop [list $time [get_full_name $pin]]
   }
-  puts $out "\n==== Corner $corner"
-  puts $out [format "%-34s %9s %9s %9s %9s %9s" place "pin ps" "slew ps" "inside ps" "first ps" "last ps"]
-  puts $out [format "%-34s %9s %9s %9s %9.1f %9.1f" "top flops ([llength $flop_pins])" - - - \
-    [lindex $earliest_flop 0] [lindex $latest_flop 0]]
-  set first $earliest_flop
-  set last $latest_flop
+  if {$latest_flop eq "" || $time > [lindex $latest_flop 0]} {
+    set latest_flop [list $time [get_full_name $pin]]
+  }
+}
+set flop_mean [expr {$flop_sum / [llength $flop_pins]}]
+puts $out "\n==== Corner $corner"
+puts $out [format "%-34s %9s %9s %9s %9s %9s" place "pin ps" "slew ps" "inside ps" "first ps" "last ps"]
+puts $out [format "%-34s %9s %9s %9s %9.1f %9.1f" "top flops ([llength $flop_pins])" - - - \
+  [lindex $earliest_flop 0] [lindex $latest_flop 0]]
+set first $earliest_flop
+set last $latest_flop
 
-  # Tile registers, at the pin plus the model's insertion
-  foreach pin $tile_pins {
-    set latency [arrival $pin $corner]
-    set slew [rise_slew $pin $corner]
-    set inside_first [look_up [dict get $corner_tables min] $slew]
-    set inside_last [look_up [dict get $corner_tables max] $slew]
-    set tile_first [expr {$latency + $inside_first}]
-    set tile_last [expr {$latency + $inside_last}]
-    puts $out [format "%-34s %9.1f %9.1f %4.0f-%-4.0f %9.1f %9.1f" [get_full_name $pin] $latency $slew \
-      $inside_first $inside_last $tile_first $tile_last]
-    if {$tile_first < [lindex $first 0]} {
-      set first [list $tile_first "registers of [get_full_name $pin]"]
-    }
-    if {$tile_last > [lindex $last 0]} {
-      set last [list $tile_last "registers of [get_full_name $pin]"]
-    }
+# Tile registers, at the pin plus the model's insertion
+foreach pin $tile_pins {
+  set latency [arrival $pin $corner]
+  set slew [rise_slew $pin $corner]
+  set inside_first [look_up [dict get $tables min] $slew]
+  set inside_last [look_up [dict get $tables max] $slew]
+  set tile_first [expr {$latency + $inside_first}]
+  set tile_last [expr {$latency + $inside_last}]
+  puts $out [format "%-34s %9.1f %9.1f %4.0f-%-4.0f %9.1f %9.1f" [get_full_name $pin] $latency $slew \
+    $inside_first $inside_last $tile_first $tile_last]
+  if {$tile_first < [lindex $first 0]} {
+    set first [list $tile_first "registers of [get_full_name $pin]"]
   }
+  if {$tile_last > [lindex $last 0]} {
+    set last [list $tile_last "registers of [get_full_name $pin]"]
+  }
+}
 
-  # Judge the corner
-  set insertion [lindex $last 0]
-  set skew [expr {[lindex $last 0] - [lindex $first 0]}]
-  puts $out [format "\nEarliest %.1f ps at %s" [lindex $first 0] [lindex $first 1]]
-  puts $out [format "Latest %.1f ps at %s" [lindex $last 0] [lindex $last 1]]
-  puts $out [format "Insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" $insertion $insertion_limit $skew $skew_limit]
-  puts [format "TOP CLOCK: %s insertion %.1f ps, skew %.1f ps, from %s to %s" $corner $insertion $skew \
-    [lindex $first 1] [lindex $last 1]]
-  if {$insertion > $insertion_limit} {
-    lappend misses [format "%s insertion %.1f ps over %s ps" $corner $insertion $insertion_limit]
-  }
-  if {$skew > $skew_limit} {
-    lappend misses [format "%s skew %.1f ps over %s ps" $corner $skew $skew_limit]
-  }
+# Port registers and the reference of the port budgets
+# The constraints count the port budgets from the top flop that
+# at_mean_arrival picks, the one nearest the mean arrival of the top's flops.
+set port_values [lmap pin $port_pins {arrival $pin $corner}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+set reference_words [at_mean_arrival clk]
+if {[llength $reference_words] != 4} {
+  fail "at_mean_arrival gave no reference register: $reference_words"
+}
+set reference [lindex $reference_words end]
+lassign [arrival_range $reference $corner] reference_early reference_late
+set reference_middle [arrival $reference $corner]
+puts $out [format "\nTop flops: mean arrival %.1f ps" $flop_mean]
+puts $out [format "Port registers of eq_* and fec_*: %d, mean arrival %.1f ps, %.1f to %.1f ps" \
+  [llength $port_pins] $port_mean [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values]]
+puts $out [format "Reference of the port budgets: %s, %.1f ps (early %.1f, late %.1f)" \
+  [get_full_name $reference] $reference_middle $reference_early $reference_late]
+
+# Judge the corner
+set insertion [lindex $last 0]
+set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+puts $out [format "\nEarliest %.1f ps at %s" [lindex $first 0] [lindex $first 1]]
+puts $out [format "Latest %.1f ps at %s" [lindex $last 0] [lindex $last 1]]
+puts $out [format "Insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" $insertion $insertion_limit $skew $skew_limit]
+puts [format "TOP CLOCK: %s insertion %.1f ps, skew %.1f ps, from %s to %s" $corner $insertion $skew \
+  [lindex $first 1] [lindex $last 1]]
+puts [format "TOP CLOCK: %s top flops mean %.1f ps, port registers mean %.1f ps, reference %s at %.1f ps" \
+  $corner $flop_mean $port_mean [get_full_name $reference] $reference_middle]
+if {$judged && $insertion > $insertion_limit} {
+  lappend misses [format "%s insertion %.1f ps over %s ps" $corner $insertion $insertion_limit]
+}
+if {$judged && $skew > $skew_limit} {
+  lappend misses [format "%s skew %.1f ps over %s ps" $corner $skew $skew_limit]
 }
 
 # Verdict
@@ -263,6 +326,12 @@ if {[llength $misses] > 0} {
   puts $out "\nFAIL: [join $misses {; }]"
   close $out
   fail [join $misses "; "]
+}
+if {!$judged} {
+  puts $out "\nREPORTED"
+  close $out
+  puts "TOP CLOCK: $corner reported"
+  exit 0
 }
 puts $out "\nPASS"
 close $out
