@@ -2,82 +2,265 @@ Integration notes
 =================
 
 Szeged-MLSE reaches the chip as one hardened top, ``mlse_top``, which holds
-sixteen copies of one hardened tile, ``mlse_tile``. The chip places the top
+sixteen copies of one hardened tile, ``mlse_tile``, in a row. You place the top
 once for each lane, between the lane's feed-forward equalizer to the north and
-its FEC decoder to the south. These notes tell you what you need to place,
-clock, power and test it. The ports and their cycle-by-cycle behaviour are on
-the Interface page.
+its FEC decoder to the south. The ports and their cycle-by-cycle behaviour are
+on the Interface page. The measured figures in these notes come from the
+routed layouts of runs tile-route-3 and top-route-3, and they will change with
+each new layout.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from this checkout into ``build/views/``:
 
-============================  ==================================================
-View                          Contents
-============================  ==================================================
-``mlse_tile.gds``, ``.lef``   the tile's layout and abstract
-``mlse_tile_{ss,tt,ff}.lib``  the tile's timing models, one corner each
-``mlse_top.gds``              the top, with the tile's layout merged in
-``mlse_top.v``                the top's routed netlist, tiles as instances
-``mlse_tile.v``               the tile's routed netlist
-``*.spef``                    parasitics of each level at each corner
-``mlse_top.sdc``              the top's constraints, both modes
-``mlse_top_constants.sdc``    the case analysis of the tile inputs that the
-                              top's ties hold constant, which ``mlse_top.sdc``
-                              reads from its own folder
-============================  ==================================================
+====================================  ==========================================
+View                                  Contents
+====================================  ==========================================
+``mlse_tile.gds``, ``.lef``           the tile's layout and abstract
+``mlse_tile_{ss,tt,ff}.lib``          the tile's timing models in functional
+                                      mode, one corner each
+``mlse_tile_{ss,tt,ff}_shift.lib``    the tile's timing models in scan shift
+``mlse_top.gds``                      the top, with the tile's layout merged in
+``mlse_top.v``                        the top's routed netlist, tiles as
+                                      instances
+``mlse_tile.v``                       the tile's routed netlist
+``*.spef``                            parasitics of each level at each corner
+stand-alone SDCs                      one for each level, mode and corner, with
+                                      the clock reference resolved to a number
+``mlse_top.sdc``, ``mlse_tile.sdc``   the constraints of the sign-off, both
+                                      modes
+``mlse_top_constants.sdc``            the case analysis of the tile inputs that
+                                      the top's ties hold constant, which
+                                      ``mlse_top.sdc`` reads from its own folder
+====================================  ==========================================
 
-The tile's timing models are merged from sixteen models, one for each value
-of the tile's position code ``tile_pos``, each written with the code tied. An
-arc whose delay differs between positions appears once for each set of
-positions with its own tables, under a condition on ``tile_pos``, and an arc
-that a position does not have is absent there. A tile whose ``tile_pos`` is
-tied to a constant, as the top ties it to the tile's number, therefore sees
-exactly its own position's arcs and delays. The models have no arcs from
-``tile_pos`` itself. If you time a tile with ``tile_pos`` left open, every arc
-of every position is enabled and the lanes chain tiles that the netlist never
-chains.
+Outline and placement
+---------------------
 
-Placement
----------
+Both outlines are fixed. Every route of the tile keeps the tile's outline, so
+that it drops into the top's row unchanged.
 
-Place the top in R0 or MX only. Its clock, reset, scan enable and
-stream-control pins sit at the middle of its north edge, each ``eq_data`` bit
-above the tile that uses it and each ``fec_data`` bit below the tile that makes
-it, so the equalizer's and the FEC's outputs should be placed in the same
-order. ``scan_in[i]`` and ``scan_out[i]`` sit on the north edge above tile
-``i``, whose chains they carry. The top
-routes signals on M1 to M7 and carries power on M8 and M9. Keep chip-level
-signal routing off the top's area below M8.
+==========  ====================  ======  ====================================
+Level       Die (um)              Aspect  Routing layers
+==========  ====================  ======  ====================================
+mlse_tile   37.152 x 181.440      4.88    signals M2 to M6, power pins on M6
+mlse_top    706.726 x 198.910     3.55    signals M2 to M7, power on M8 and M9
+==========  ====================  ======  ====================================
 
-The tile drops into the lane floorplan unchanged. Its lane and slot pins stand
-pin-for-pin at the same height on its east and west edges, so tiles abut
-through plain channels of at most 8 um. Do not mirror a tile.
+The tiles stand at a pitch of 44.064 um, with tile ``k`` at x = 4.320 +
+44.064 k um and y = 6.210 um, in R0. The channels between them are 6.912 um
+wide, under the limit of 8 um. The south band (1.08 to 6.21 um) holds the
+output registers, and the north band (187.65 to 197.83 um) holds the input
+registers, the clock spine and, above tiles 7 and 8, the state-metric update,
+the configuration decoder and the reset and scan control.
+
+Place the top in R0, the orientation in which it was routed, timed and
+analysed for IR drop. MX and R180 would put the equalizer's pins on the south
+edge, and the rotations by 90 degrees turn the layers across their preferred
+directions, so none of these can be used. MY keeps every pin on its edge but
+reverses the order of the buses along the row and moves the M9 straps against
+the bump map, so the top's IR drop must be analysed again before it is used.
+The top uses every layer from M1 to M9, so route no chip signals across it.
+
+Top pins
+~~~~~~~~
+
+All signal pins are on M5, on the north and south edges. Positions are pin
+centres, measured from the top's west edge.
+
+=============  ===============================================================
+Edge           Pins, from west to east
+=============  ===============================================================
+north, middle  ``rst_n``, ``eq_cfg``, ``clk``, ``eq_valid`` and ``scan_en``,
+               from 353.004 to 353.772 um
+north          ``eq_data[575:0]``, each bit above the tile pin that it feeds,
+               bits 36k to 36k+35 above tile k, from bit 0 at 5.724 um to
+               bit 575 at 700.908 um
+north          ``scan_in[i]`` at 9.228 + 44.064 i um and ``scan_out[i]`` at
+               36.300 + 44.064 i um, both above tile i
+south, middle  ``fec_valid`` at 353.388 um
+south          ``fec_data[191:0]``, each bit below the tile pin that makes
+               it, bits 12k to 12k+11 below tile k, from bit 0 at 5.532 um to
+               bit 191 at 701.100 um
+whole die      ``VDD`` and ``VSS``, on the M9 straps
+=============  ===============================================================
+
+Place the equalizer's outputs and the FEC's inputs in the same order, so that
+every bit crosses the boundary straight.
+
+Tile pins
+~~~~~~~~~
+
+The tile's pins come from its abstract. Positions on the north and south edges
+are measured from the tile's west edge, and on the side edges from its south
+edge.
+
+=============  ======  ========================================================
+Edge           Layer   Pins
+=============  ======  ========================================================
+north, middle  M5      ``clk`` at 18.588 um
+north, west    M5      from the corner towards ``clk``, ``cfg_level[47:0]``
+                       interleaved with ``sym_data[17:0]``, low bits first,
+                       with ``scan_in[0]`` at 4.908 um and ``scan_out[0]`` at
+                       12.972 um, then ``sym_valid``, ``rst_n`` and
+                       ``tile_pos[1:0]``
+north, east    M5      from ``clk`` towards the corner, ``tile_pos[3:2]``,
+                       ``scan_en`` and ``cfg_we``, then ``sym_data[35:18]``
+                       interleaved with ``cfg_level[95:48]``, with
+                       ``scan_in[1]`` at 23.964 um and ``scan_out[1]`` at
+                       31.980 um
+south          M5      ``dec_data[11:0]``, evenly from bit 0 at 1.212 um to
+                       bit 11 at 35.820 um
+west           M4, M6  ``west_lane_*`` and ``west_slot_*``, from 45.372 to
+                       136.044 um, the middle half of the edge
+east           M4, M6  ``east_lane_*`` and ``east_slot_*``, each at the
+                       height and on the layer of its west twin
+west to east   M6      ``VDD`` and ``VSS`` straps, 0.288 um wide at a 5.4 um
+                       pitch
+=============  ======  ========================================================
+
+Each side edge holds 852 pins, placed from the north down on M4 and M6 in
+turn. For every bit from 111 down to 0, the four westbound lanes come first
+(``west_lane_out[i]`` on the west edge with ``east_lane_in[i]`` at its height
+on the east edge) and then the three eastbound lanes (``west_lane_in[i]`` with
+``east_lane_out[i]``). The boundary buses follow, bits 33 down to 0, at the
+south end of the band.
+
+The tile in the lane floorplan
+------------------------------
+
+Every copy of the tile is the same layout, placed in R0 at the same height.
+Bit ``i`` of each west lane or slot pin stands at the height and on the layer
+of its east twin, so the pins of neighbouring tiles face each other across a
+channel and each bit crosses it in one straight wire on M4 or M6. The
+channels hold only these wires, repeaters, taps, fill and three pairs of M3
+power straps. A mirrored tile would put its outputs against its neighbour's
+outputs, so the tile has no other orientation. The top ties each tile's
+position code ``tile_pos`` to the tile's number, 0 at the west end.
 
 Clock
 -----
 
-There is one clock, ``clk``, at 1.125 GHz (889 ps) in functional mode and
-200 MHz in scan shift. The top's tree reaches every flop, those inside the
-tiles included, at most 595 ps after the ``clk`` pin and within 100 ps of each
-other.
+There is one clock, ``clk``, at 1.125 GHz (889 ps) in functional mode and 200
+MHz (5 ns) in scan shift. The constraints drive it from a BUFx4. The top's tree
+drives the top's flops and the ``clk`` pin of each tile, and each tile carries
+its own tree from an M5 trunk down its centre.
 
-The port budgets of ``eq_*`` (355 ps of input delay) and ``fec_*`` (400 ps of
-output delay) count from the mean clock arrival at the top's port registers,
-not from the ``clk`` pin. The chip's clock tree must therefore balance the
+The port budgets of ``eq_*`` (input delay 0 to 355 ps) and ``fec_*`` (output
+delay 0 to 400 ps) count from the mean clock arrival at the top's port
+registers, not from the ``clk`` pin. The constraints take this reference with
+``at_mean_arrival``, which picks the register of the top whose arrival is
+nearest the mean of the top's own 955 flops. Your clock tree must balance the
 equalizer's launching registers and the FEC's capturing registers to that
-arrival, which the clock report of the routed top gives. A neighbour whose
-registers are clocked earlier than that arrival loses the difference from its
-budget.
+arrival. Every picosecond between their clock and the reference comes out of a
+setup or a hold budget on one side of the boundary.
+
+The clock figures were measured on the routed layouts of runs tile-route-3
+and top-route-3, one corner in each timing session, by the clock reports of
+``make tile-clock`` and ``make top-clock``. Arrivals are counted from the
+``clk`` pin, on parasitics extracted from the routed layout. Apart from the
+reference register's early and late arrivals, every figure is taken midway
+between the early and the late arrival under the 5 % derates.
+
+================  ==========  ===================  ========  ========  ======
+Top, corner       Port        Reference register   Earliest  Latest    Skew
+                  registers   (early / mid /       register  register  (ps)
+                  (mean, ps)  late, ps)            (ps)      (ps)
+================  ==========  ===================  ========  ========  ======
+SS, 0.63 V, 100C  428.6       396.8 / 427.4 /      393.6     482.4     88.8
+                              458.1
+TT                322.4       299.0 / 321.5 /      302.9     368.4     65.4
+                              344.1
+FF                261.5       242.3 / 260.6 /      251.4     305.6     54.1
+                              279.0
+================  ==========  ===================  ========  ========  ======
+
+The port registers are the 787 registers that ``eq_*`` feed and that drive
+``fec_*``. The earliest and latest registers range over every flop of the top
+and every register inside the tiles, which are counted at the tile's ``clk``
+pin plus the insertion that the tile's model gives at that pin's slew. The
+latest registers are in tile 11, one of the four tiles (0, 3, 11 and 15) whose
+clock comes one buffer later than the others' to give their lane and broadcast
+inputs more time. The top's targets, insertion at most 595 ps and skew at most
+100 ps to every flop, are stated at SS.
+
+================  ==========  ===================  ========  ========  ======
+Tile, corner      Port        Reference register   Earliest  Latest    Skew
+                  registers   (early / mid /       register  register  (ps)
+                  (mean, ps)  late, ps)            (ps)      (ps)
+================  ==========  ===================  ========  ========  ======
+SS, 0.63 V, 100C  205.7       187.7 / 204.0 /      186.8     225.6     38.8
+                              220.3
+TT                158.9       145.5 / 158.5 /      145.5     174.6     29.1
+                              171.5
+FF                133.3       122.9 / 134.0 /      123.1     147.0     23.9
+                              145.1
+================  ==========  ===================  ========  ========  ======
+
+In the tile, the port registers are the 652 registers one stage from a data
+port, and the reference is the register nearest the mean of all 4,464. The
+tile's targets, insertion between 170 and 230 ps and skew at most 80 ps, are
+stated at SS.
+
+Timing models
+-------------
+
+Time the top with the tile's models, which hold the tile's own parasitics.
+Use the functional views (``mlse_tile_<corner>.lib``) in functional mode and
+the shift views (``mlse_tile_<corner>_shift.lib``) in scan shift, where
+``scan_en`` and the chains through the tile are timed.
+
+Tie the position code ``tile_pos`` of tile ``i`` to ``i``, as the top's
+netlist does with tie cells, and make sure that your timer sees the constant.
+Each model is merged from sixteen models, one for each value of ``tile_pos``,
+each written with the code tied. An arc whose delay differs between positions
+appears once for each set of positions with its own tables, under a condition
+on ``tile_pos``. An arc that a position does not have is absent at that
+position. The tied code therefore enables exactly its own position's arcs and
+delays. The models have no arcs from ``tile_pos`` itself. With ``tile_pos``
+left open, every arc of every position is enabled, and the lanes chain tiles
+that the netlist never chains.
+
+The sign-off's constraints find the clock reference in the timing session
+itself, with a helper of the project's sign-off command that your tools do not
+have. Use the stand-alone SDCs instead. Each holds, for its level, mode and
+corner, the clock arrivals that the reference resolved to on the routed
+layout. The maximum input and output delays count from the reference
+register's late arrival and the minimum delays from its early arrival, which
+the tables above give for this layout. The SDCs must be generated again with
+every new layout.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and low active. Hold it low for at least one clock
-edge. After its release the top accepts its first block or packet on the third
-rising edge, or the fourth when the release falls within the synchronizer's
-setup window. Everything in flight when reset is asserted is dropped.
+``rst_n`` is asynchronous and active low, and the constraints drive it from a
+BUFx4. It clears the two stages of the reset synchronizer at once, and its
+release passes through them. A scan flop after them, the internal reset
+register, resets the top's logic synchronously and drives ``rst_n`` of every
+tile. The constraints hold the path from ``rst_n`` into the synchronizer to
+one functional period, and time no hold or removal from ``rst_n``. Drive
+``rst_n`` glitch-free and hold it low for at least one clock edge. Its
+assertion and release need no timing against ``clk``.
+
+With ``rst_n`` falling between edges ``j-1`` and ``j``, and rising between
+edges ``r-1`` and ``r``, the chip sees the following:
+
+==============  ==========================================================
+Edge            Effect at the ports
+==============  ==========================================================
+j               the last edge of normal operation, at which a block is
+                still accepted but never delivered
+j+1 onwards     inputs ignored, ``fec_valid`` low, blocks and packets in
+                flight dropped, default target levels loaded
+r to r+2        still in reset
+r+3             the first edge that accepts a block or a packet, or r+4
+                when the release falls within the synchronizer's setup
+                window
+==============  ==========================================================
+
+``fec_data`` keeps the last delivered decisions through a reset. There is one
+clock domain and one reset, and nothing in the design is reset alone.
 
 Stream
 ------
@@ -92,17 +275,113 @@ through the 20 cycles of latency.
 Power
 -----
 
-The top is fed from the chip's bump array over its M9 straps. VDD and VSS bumps
-alternate along rows on a 50 um pitch, with rows 50 um apart, each a 16 um
-square pad. The top's static IR drop is held to 2.5 % per rail with its feed
-points at that bump map, and each tile's own grid to 0.5 %, so that together
-they stay within the 3 % of the specification.
+The top is fed from the chip's bump array over its M9 straps. Its grid carries
+the supply down to the tiles' M6 strap pins:
 
-Test
+=======  ==========  ===============================================
+Layer    Direction   Straps
+=======  ==========  ===============================================
+M9       vertical    2.0 um wide, 6 um pitch for each rail, VDD and
+                     VSS alternating, over the whole top
+M8       horizontal  the same widths and pitch
+M7       vertical    three pairs of 0.544 um across each tile, which
+                     take the tile's M6 strap pins
+M3       vertical    three pairs of 0.378 um in each channel
+M1, M2   horizontal  rails along the rows of the bands and channels
+=======  ==========  ===============================================
+
+The top's IR-drop sign-off assumes a bump map of 16 um square pads on a 50 um
+pitch, in rows 50 um apart, with VDD and VSS alternating along and across the
+rows and one VDD pad centred at (328.363, 74.185) um from the top's origin.
+Every pad lies over two or three M9 straps of its own rail. The analysis feeds
+each rail where an M9 strap's centre line runs under a pad of that rail, at 76
+points for VDD and 74 for VSS. If your bump map differs, the feed points must
+be derived from it and the top's drop analysed again.
+
+The specification's static IR-drop limit of 3 % per rail is shared between
+the levels, because their drops add:
+
+========  ========  ===============  ===============
+Level     Limit     VDD              VSS
+========  ========  ===============  ===============
+tile      0.5 %     0.35 %           0.32 %
+top       2.5 %     2.30 % (16.1     2.46 % (17.2
+                    mV)              mV)
+together  3 %       2.65 %           2.78 %
+========  ========  ===============  ===============
+
+The tile's figures are from run tile-route-3 and the top's from run
+top-route-3. The top's worst drop on both rails lies in the channel between
+tiles 7 and 8, about 125 um from the south edge. The workload draws 487 mW in
+the top with its tiles at TT, 29.9 mW in each tile.
+
+Scan
 ----
 
-Scan shifts at 200 MHz with ``scan_en`` high. Chain ``i`` runs from
-``scan_in[i]`` through both chains of tile ``i`` and a share of the top's flops
-to ``scan_out[i]``. The ASAP7 scan flop has only an inverting output, so each
-chain inverts at every flop. The two stages of the reset synchronizer are on
-no chain. Every clock gate opens while ``scan_en`` is high.
+Every flop is a scan flop except the two stages of the reset synchronizer.
+The top has sixteen chains, one for each tile, and each tile has two chains of
+2,232 flops. Chain ``i`` runs as follows:
+
+=====  ===============================================  ==========
+Step   Segment                                          Flops
+=====  ===============================================  ==========
+1      ``scan_in[i]`` into tile i's ``scan_in[0]``,     2,232
+       down the westmost of four columns and up the
+       next, out of its ``scan_out[0]``
+2      the top's share, ordered from the tile's         59 or 60
+       ``scan_out[0]`` to the nearest flop each time
+3      tile i's ``scan_in[1]``, down the third column   2,232
+       and up the eastmost, out of its
+       ``scan_out[1]`` to ``scan_out[i]``
+=====  ===============================================  ==========
+
+The top's 953 scan flops are cut from west to east into sixteen shares.
+Between the two chains of a tile, no scan path leaves the tile and comes back
+into it, so the tile's model times every scan path as flat timing does.
+
+To shift, hold ``scan_en`` high and clock ``clk`` at 200 MHz. ``scan_en`` is
+the test enable of every clock gate, so every flop shifts. The constraints give
+``scan_in``, ``scan_out`` and ``scan_en`` 2 ns of input and output delay from
+the clock reference in shift, with a BUFx4 driver and a 4 fF load. Capture
+with ``scan_en`` low. Hold ``scan_en`` low in functional operation, where it
+is timed as a constant.
+
+The ASAP7 scan flop (SDFH) has only an inverting output, so every flop on a
+chain inverts and a chain of ``L`` flops inverts ``L`` times. No other inverter
+sits on a chain, which the scan shift simulation checks. A bit applied before
+edge ``t`` leaves on ``scan_out`` after edge ``t+L-1``, inverted when ``L`` is
+odd:
+
+=================================  =========  ======  ==================
+Chain                              Top flops  Length  Inversions, output
+=================================  =========  ======  ==================
+tile chains 0 and 1                none       2,232   2,232, true
+top 0, 2, 4, 6, 9, 11, 13          59         4,523   4,523, inverted
+top 1, 3, 5, 7, 8, 10, 12, 14, 15  60         4,524   4,524, true
+=================================  =========  ======  ==================
+
+The lengths are those of run top-route-3, in which the top's share still came
+after tile i's second chain. The new order has not been simulated yet.
+
+Shifting does not depend on ``rst_n``, because no flop on a chain has an
+asynchronous reset. Hold ``rst_n`` high throughout test, so that the two
+synchronizer stages, which are on no chain, hold the released state at every
+capture. A pattern can then assert the internal reset through the value that
+it loads into the internal reset register. With ``rst_n`` low the synchronizer
+is cleared, and the internal reset register captures an asserted reset.
+
+What is not signed off
+----------------------
+
+Both levels give SIGNOFF PASS in runs tile-route-3 and top-route-3. One target
+of the project's own checks is missed. The tile's models agree with flat
+timing only within 33.2 ps at SS and 19.5 ps at FF, against 10 ps. The worst
+paths run from each tile's ``scan_out[0]`` through the top into the same tile's
+``scan_in[1]``, where flat timing removes 63 ps of clock pessimism common
+inside the tile and a model can remove only the 30 ps up to its ``clk`` pin,
+so the model is the pessimistic side. Other tile-boundary paths differ by up to
+17 ps. In shift, 1,584 tile pins per check are timed only by flat timing,
+because those views were written in functional mode, and their paths meet by
+320 ps or more. The new chain order and the shift views are meant to close
+these, and neither has been measured on a layout yet. The top's DRC deck ran
+on 284 of its 1,420 windows.
