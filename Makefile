@@ -133,11 +133,14 @@ layout-top:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-finish
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
+
 signoff-tile:
-	$(SIGNOFF) run signoff/mlse_tile.toml -j 8
+	$(SIGNOFF) run signoff/mlse_tile.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/mlse_top.toml -j 8
+	$(SIGNOFF) run signoff/mlse_top.toml -j 8 $(SIGNOFF_ARGS)
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py

@@ -22,8 +22,10 @@ def timing_type(group):
     return attribute(group, "timing_type") or "combinational"
 
 
-def conditioned(group, pin):
-    """A copy of a timing group that holds only while the scan enable pin is high."""
+def conditioned(group, pin, templates=None, names=None):
+    """A copy of a timing group that holds only while the given pin term is true."""
+    if templates is not None:
+        group = renamed(group, templates, names)
     when = attribute(group, "when")
     condition = pin if when is None else f"({when.strip(chr(34))}) & {pin}"
     items = [item for item in group.items if isinstance(item, Group) or item[1] not in ("when", "sdf_cond")]
@@ -47,14 +49,21 @@ def renamed(group, templates, names):
 
 
 def combine(func, shift, enable):
-    """Put the shift model's arcs that func lacks under a condition on the scan enable."""
+    """Put the arcs that differ between the modes under a condition on the scan enable.
+
+    Arcs alike in both modes stay plain. A shift arc that func lacks holds while
+    the enable is high, and a func arc that shift lacks while it is low. Held low,
+    as in func, the enable selects exactly the func model; timed, as in shift, it
+    leaves both sets, whose bound is the shift model, because scan_en held low
+    only removes states of the gates it reaches.
+    """
     func_pins = pins_of(func.cell)
     shift_pins = pins_of(shift.cell)
     if set(func_pins) != set(shift_pins):
         raise MergeError(f"the modes' models have other pins: {sorted(set(func_pins) ^ set(shift_pins))[:5]}")
     if not any(name[0].strip('"') == enable for name in shift_pins):
         raise MergeError(f"no pin {enable} in the shift model")
-    counts = {"alike": 0, "shift only": 0, "enable": 0, "bounded": 0}
+    counts = {"alike": 0, "shift only": 0, "func only": 0, "enable": 0, "bounded": 0}
     names = {template: name for name, template in shift.templates.items()}
     for name, pin in shift_pins.items():
         func_groups = {}
@@ -89,10 +98,12 @@ def combine(func, shift, enable):
             else:
                 items.append(conditioned(item, enable))
                 counts["shift only"] += 1
-        left = [group for groups in func_groups.values() for group in groups]
-        if left:
-            raise MergeError(f"pin {name[0]}: {len(left)} func arcs ({timing_type(left[0])} from "
-                             f"{attribute(left[0], 'related_pin')}) differ from every shift arc")
+        for group in [group for groups in func_groups.values() for group in groups]:
+            if timing_type(group) in CLOCK_BOUNDS or name[0].strip('"') == enable:
+                raise MergeError(f"pin {name[0]}: func {timing_type(group)} from {attribute(group, 'related_pin')} "
+                                 f"differs from every shift arc")
+            items.append(conditioned(group, f"!{enable}", func.templates, names))
+            counts["func only"] += 1
         pin.items = items
     return counts
 
@@ -120,15 +131,15 @@ def main():
         # Combine and write
         counts = combine(func, shift, args.enable)
         print(f"liberty modes: {counts['alike']} arcs alike in both modes, {counts['shift only']} shift arcs "
-              f"conditioned on {args.enable}, {counts['enable']} checks of {args.enable} itself, {counts['bounded']} clock groups bounded over both modes", flush=True)
+              f"conditioned on {args.enable}, {counts['func only']} func arcs conditioned on !{args.enable}, {counts['enable']} checks of {args.enable} itself, {counts['bounded']} clock groups bounded over both modes", flush=True)
         note = (f"Combined by liberty_modes.py from {args.func.name} and {args.shift.name}. Arcs that only the "
                 f"shift model has hold while {args.enable} is high; with {args.enable} held low, as in func, the "
                 f"func model's arcs remain. Clock groups are the shift model's.")
         partial = args.output.with_name(args.output.name + ".partial")
         write(shift.root, shift.library, partial, note)
         check = Model(partial)
-        if check.arcs != shift.arcs:
-            raise MergeError(f"wrote {check.arcs} timing groups for {shift.arcs}")
+        if check.arcs != shift.arcs + counts["func only"]:
+            raise MergeError(f"wrote {check.arcs} timing groups for {shift.arcs + counts['func only']}")
         partial.replace(args.output)
         print(f"liberty modes: wrote {args.output} in {time.monotonic() - started:.0f} s")
     except MergeError as error:
