@@ -79,18 +79,20 @@ tile-timing:
 	    RUN_LOG_NAME_STEM=timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER) || exit 1; \
 	done
 
-# Clock insertion and skew of a routed stage, every corner in one session
+# Clock insertion and skew of a routed stage, one session a corner
 TILE_CLOCK_STAGE ?= 6_final
 # The specification states its clock targets at the slow corner; the faster
 # corners are reported with the same script by setting this list.
-TILE_CLOCK_CORNERS ?= ss
+TILE_CLOCK_CORNERS ?= ss tt ff
 tile-clock:
 	mkdir -p $(TILE_REPORTS)
-	CLOCK_DB=$(TILE_RESULTS)/$(TILE_CLOCK_STAGE).odb CLOCK_SDC=$(TILE_SDC) CLOCK_CORNERS="$(TILE_CLOCK_CORNERS)" \
-	CLOCK_REPORT=$(TILE_REPORTS)/clock_$(TILE_CLOCK_STAGE).rpt CLOCK_BRANCHES=1 \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
-	    run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_STAGE)
+	for corner in $(TILE_CLOCK_CORNERS); do \
+	  CLOCK_DB=$(TILE_RESULTS)/$(TILE_CLOCK_STAGE).odb CLOCK_SDC=$(TILE_SDC) CLOCK_CORNERS=$$corner \
+	  CLOCK_REPORT=$(TILE_REPORTS)/clock_$(TILE_CLOCK_STAGE)_$$corner.rpt CLOCK_BRANCHES=1 \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	      OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	      run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_STAGE)_$$corner || exit 1; \
+	done
 
 # Abstract and timing views, one corner a session
 TILE_VIEW_STAGE ?= 6_final

@@ -91,12 +91,14 @@ top-timing:
 
 # Clock insertion and skew to every flop of a routed stage, the tiles' registers included
 TOP_CLOCK_STAGE ?= 6_final
-TOP_CLOCK_CORNERS ?= ss
+TOP_CLOCK_CORNERS ?= ss tt ff
 top-clock:
 	mkdir -p $(TOP_REPORTS)
-	CLOCK_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(TOP_SDC)) CLOCK_CORNERS="$(TOP_CLOCK_CORNERS)" \
-	CLOCK_REPORT=$(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE).rpt \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)
+	for corner in $(TOP_CLOCK_CORNERS); do \
+	  CLOCK_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(TOP_SDC)) CLOCK_CORNERS=$$corner \
+	  CLOCK_REPORT=$(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE)_$$corner.rpt \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner || exit 1; \
+	done
 
 top-clean:
 	rm -rf $(TOP_WORK)
