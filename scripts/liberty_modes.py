@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 import time
 
@@ -16,6 +17,11 @@ def pins_of(cell):
             if pin.name == "pin":
                 found[pin.args] = pin
     return found
+
+
+def key(group, templates):
+    """What tells two timing groups apart, their condition included."""
+    return attribute(group, "when"), signature(group, templates)
 
 
 def timing_type(group):
@@ -68,15 +74,15 @@ def combine(func, shift, enable):
     for name, pin in shift_pins.items():
         func_groups = {}
         for group in func_pins[name].groups("timing"):
-            func_groups.setdefault(signature(group, func.templates), []).append(group)
+            func_groups.setdefault(key(group, func.templates), []).append(group)
         items = []
         for item in pin.items:
             if not (isinstance(item, Group) and item.name == "timing"):
                 items.append(item)
                 continue
-            key = signature(item, shift.templates)
-            if func_groups.get(key):
-                func_groups[key].pop()
+            found = key(item, shift.templates)
+            if func_groups.get(found):
+                func_groups[found].pop()
                 items.append(item)
                 counts["alike"] += 1
             elif timing_type(item) in CLOCK_BOUNDS:
@@ -108,12 +114,45 @@ def combine(func, shift, enable):
     return counts
 
 
+def holds(when, values):
+    """Evaluate a condition of position and enable pins at given pin values."""
+    if when is None:
+        return True
+    text = when.strip('"')
+    for name, value in sorted(values.items(), key=lambda item: -len(item[0])):
+        text = text.replace(name, str(value))
+    if not re.fullmatch(r"[01!&|() ]*", text):
+        raise MergeError(f"condition {when} names other pins than {', '.join(values)}")
+    return bool(eval(text.replace("!", " not ").replace("&", " and ").replace("|", " or ")))
+
+
+def verify(combined, func, shift, enable, bits, position_pin):
+    """Check that each position in each mode selects exactly its own model's arcs."""
+    models = {0: func, 1: shift}
+    for position in range(1 << bits):
+        values = {f"{position_pin}[{bit}]": (position >> bit) & 1 for bit in range(bits)}
+        for level, model in models.items():
+            chosen = dict(values, **{enable: level})
+            for name, pin in pins_of(combined.cell).items():
+                if name[0].strip('"') == enable:
+                    continue
+                found = sorted(signature(group, combined.templates) for group in pin.groups("timing")
+                               if holds(attribute(group, "when"), chosen) and timing_type(group) not in CLOCK_BOUNDS)
+                expected = sorted(signature(group, model.templates) for group in pins_of(model.cell)[name].groups("timing")
+                                  if holds(attribute(group, "when"), values) and timing_type(group) not in CLOCK_BOUNDS)
+                if found != expected:
+                    raise MergeError(f"check: pin {name[0]} at position {position} with {enable} {level} selects "
+                                     f"other arcs than the {'shift' if level else 'func'} model")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--func", type=pathlib.Path, required=True, help="the func model, merged over the positions")
     parser.add_argument("--shift", type=pathlib.Path, required=True, help="the shift model, merged over the positions")
     parser.add_argument("--output", type=pathlib.Path, required=True)
     parser.add_argument("--enable", default="scan_en", help="the scan enable pin")
+    parser.add_argument("--position-pin", default="tile_pos")
+    parser.add_argument("--bits", type=int, default=4)
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -140,6 +179,9 @@ def main():
         check = Model(partial)
         if check.arcs != shift.arcs + counts["func only"]:
             raise MergeError(f"wrote {check.arcs} timing groups for {shift.arcs + counts['func only']}")
+        verify(check, Model(args.func), Model(args.shift), args.enable, args.bits, args.position_pin)
+        print(f"liberty modes: every position selects exactly its func model's arcs with {args.enable} low and its "
+              f"shift model's with {args.enable} high", flush=True)
         partial.replace(args.output)
         print(f"liberty modes: wrote {args.output} in {time.monotonic() - started:.0f} s")
     except MergeError as error:
