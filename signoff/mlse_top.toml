@@ -1,11 +1,6 @@
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.power.toml"]
 design = "design.json"
 
-# Ten times every tool's time-out. Reading the flattened top into the mutant
-# prover alone takes about 40 s of CPU, twice its own limit, so no proof of
-# the top got past reading the design.
-patience = 10
-
 [vars]
 tile_views = "build/mlse_tile/views-top"
 
