@@ -49,7 +49,7 @@ proc interpolate {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-set handle [open $::env(TOP_TILE_VIEWS)/mlse_tile_ss.lib]
+set handle [open $::env(TOP_TILE_VIEWS)/mlse_tile_ss_func.lib]
 set ::tile_insertion [insertion_tables [read $handle]]
 close $handle
 

@@ -13,8 +13,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mlse_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # Tile views
+# The flow leaves scan_en free, so that shift paths get hold repair, and so
+# reads the tile's func models. The models for both modes would add the arcs
+# that only shift has, such as lanes into registers whose gates func never
+# opens, and repair would chase them at the func period.
 export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/mlse_tile.lef
-export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/mlse_tile_ss.lib
+export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/mlse_tile_ss_func.lib
 export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/mlse_tile.gds
 
 # Libraries and corners
@@ -23,16 +27,18 @@ export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/mlse_tile.gds
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ff.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ss_func.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ff_func.lib
 
 # Cells that synthesis bars, flops without a scan twin among them
 # The platform sets this list after the design does, so only an override holds.
 # Repeaters stay out of SLVT: the broadcasts across the row took 1,500 SLVT
-# buffers at placement, over the 25 % share, for little speed.
+# buffers at placement, over the 25 % share, for little speed. The 3-3 complex
+# gates stay out as in synthesis, because the router left shorts on their pins.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
   DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFLQ* \
-  BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+  BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL INV*_ASAP7_75t_SL \
+  OA33* AO33*
 
 # Outline
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
