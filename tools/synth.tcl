@@ -24,6 +24,12 @@ set_dont_use {
   DHL* DLL* SDF* ICG*
 }
 
+# Bar the level's own extra cells
+if {[info exists env(SYNTH_DONT_USE)] && [string trim $env(SYNTH_DONT_USE)] ne ""} {
+  puts "synth: also barred $env(SYNTH_DONT_USE)"
+  set_dont_use $env(SYNTH_DONT_USE)
+}
+
 # Read the sources
 set files {}
 set list_file [open $env(SYNTH_FILE_LIST)]

@@ -24,7 +24,7 @@ synth_defines = $(if $(filter 6,$(1)),,MLSE_SEGMENT_LENGTH=$(1))
 SYNTH_RTL_FILES := $(addprefix $(SYNTH_ROOT)/,$(shell cd $(SYNTH_ROOT) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 
 # Synthesis of one level at one segment length
-# Arguments: level, segment length, constraints, black boxes.
+# Arguments: level, segment length, constraints, black boxes, extra barred cells.
 define synth_rule
 $(call synth_dir,$(1),$(2))/$(1).v: $(SYNTH_ROOT)/design.json $$(SYNTH_RTL_FILES) $(SYNTH_ROOT)/tools/synth.tcl $$(wildcard $(3))
 	@echo "synth: $(1) at segment length $(2)"
@@ -37,6 +37,7 @@ $(call synth_dir,$(1),$(2))/$(1).v: $(SYNTH_ROOT)/design.json $$(SYNTH_RTL_FILES
 	SYNTH_FILE_LIST=$$(@D)/files.f \
 	SYNTH_DEFINES="$(call synth_defines,$(2))" \
 	SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_DONT_USE="$(5)" \
 	SYNTH_SDC=$(3) \
 	SYNTH_SDC_READ_DIR=$(SDC_HELPER_DIR) \
 	SYNTH_PERIOD=$(SYNTH_FALLBACK_PERIOD_PS) \
@@ -47,7 +48,10 @@ $(call synth_dir,$(1),$(2))/$(1).v: $(SYNTH_ROOT)/design.json $$(SYNTH_RTL_FILES
 endef
 
 $(foreach length,6 8,$(eval $(call synth_rule,mlse_tile,$(length),$(SYNTH_TILE_SDC),)))
-$(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(SYNTH_TOP_SDC),mlse_tile)))
+# The top bars the 3-3 complex gates: in its dense middle the router left shorts
+# on their many M1 pins three times, the last time between two stacked OA332s.
+SYNTH_TOP_DONT_USE = OA33* AO33*
+$(foreach length,6 8,$(eval $(call synth_rule,mlse_top,$(length),$(SYNTH_TOP_SDC),mlse_tile,$(SYNTH_TOP_DONT_USE))))
 
 .PHONY: synth-tile synth-top synth-counts equivalence-tile
 
