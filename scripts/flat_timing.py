@@ -18,6 +18,9 @@ FLAVOURS = ["LVT", "SLVT", "RVT"]
 KIT_CORNERS = {"ss": "SS", "ff": "FF"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 TARGET_PS = 10.0
+# A model may be the optimistic side by table interpolation alone, which moved
+# paths that cross no tile logic (cfg_level) by up to 0.1 ps.
+OPTIMISM_PS = 0.5
 THREADS = 8
 TIMEOUT_S = 3600
 
@@ -207,7 +210,8 @@ def flat_checks(args, checks):
         for corner in args.corners:
             print(f"Mode {mode}, corner {corner}", flush=True)
             common = {"FLAT_LIBS": kit_libraries(corner), "FLAT_MODE": mode, "FLAT_CLOCK_TREE": str(clock_tree),
-                      "FLAT_SDC": str(args.sdc.resolve()), "FLAT_TOP_SPEF": str(inputs["top"][1])}
+                      "FLAT_SDC": str(args.sdc.resolve()), "FLAT_TOP_SPEF": str(inputs["top"][1]),
+                      "FLAT_REFERENCE": str(folder / f"reference_{mode}_{corner}.txt")}
             model_table = folder / f"model_{mode}_{corner}.txt"
             flat_table = folder / f"flat_{mode}_{corner}.txt"
             pin_table = folder / f"flat_pins_{mode}_{corner}.txt"
@@ -272,6 +276,16 @@ def flat_checks(args, checks):
                 for pin, model_slack, flat_slack, start, end in ranked[1:6]:
                     print(f"        {float(flat_slack) - model_slack:+8.1f} ps at {pin} (model {model_slack:.1f}, "
                           f"flat {float(flat_slack):.1f}), {start} to {end}")
+
+                # Fail a model that is the optimistic side
+                optimistic = sorted((row for row in paired if float(row[2]) - row[1] < -OPTIMISM_PS),
+                                    key=lambda row: float(row[2]) - row[1])
+                detail = f"{len(optimistic)} tile pins where the model's slack exceeds flat by more than {OPTIMISM_PS:g} ps"
+                if optimistic:
+                    pin, model_slack, flat_slack, start, end = optimistic[0]
+                    detail += (f", most {float(flat_slack) - model_slack:+.1f} ps at {pin} (model {model_slack:.1f}, "
+                               f"flat {float(flat_slack):.1f}), {start} to {end}")
+                checks.check(f"{mode} {corner} {label} optimism", not optimistic, detail)
 
 
 def main():

@@ -55,6 +55,30 @@ if {$step eq "model"} {
 # from and to the top's ports can differ between the views by that shift.
 set ::TIMING_MODE $::env(FLAT_MODE)
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+
+# Count the flat view's port budgets from the model view's reference register
+# The budgets count from the mean clock arrival at the top's registers. In the
+# flat view the tiles' registers would join that mean and move the reference
+# by some 40 ps, so every path from or to a top port would differ between the
+# views by that shift alone. The flat view takes the register that the model
+# view chose, replacing the helper's choice once the constraints source it.
+if {$step eq "flat" && $::env(FLAT_CLOCK_TREE)} {
+  set handle [open $::env(FLAT_REFERENCE) r]
+  set ::flat_reference [string trim [read $handle]]
+  close $handle
+  proc flat_reference_pin {command code result operation} {
+    if {[string match "*sdc.tcl*" $command]} {
+      proc ::at_mean_arrival {clock} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $::flat_reference]]
+        if {[llength $pin] != 1} {
+          error "flat view: no reference register pin $::flat_reference"
+        }
+        return [list -clock $clock -reference_pin $pin]
+      }
+    }
+  }
+  trace add execution source leave flat_reference_pin
+}
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(FLAT_TOP_SPEF)
 set tiles [get_cells -filter "ref_name == mlse_tile" *]
@@ -73,6 +97,17 @@ puts "Tiles: [llength $tiles], mode $::env(FLAT_MODE), $step view"
 if {$step eq "model"} {
   report_wns
   report_worst_slack -min
+  if {$::env(FLAT_CLOCK_TREE)} {
+    set outside [at_mean_arrival clk]
+    set at [lsearch -exact $outside -reference_pin]
+    if {$at < 0} {
+      error "model view: the port budgets name no reference register"
+    }
+    set handle [open $::env(FLAT_REFERENCE) w]
+    puts $handle [get_full_name [lindex $outside $at+1]]
+    close $handle
+    puts "Port budgets count from [get_full_name [lindex $outside $at+1]]"
+  }
   set slews [lmap pin [get_pins -of_objects $tiles -filter "name == clk"] {get_property $pin slew_max}]
   puts [format "Tile clock pins: slew up to %.1f ps" [tcl::mathfunc::max {*}$slews]]
   set boundary [dict create]
