@@ -10,6 +10,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/ci.mk
 include tools/checks.mk
+include views.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
 .PHONY: constants constants-check
@@ -23,6 +24,7 @@ help:
 	@echo "make ci         what continuous integration runs"
 	@echo "make signoff    every level from this checkout to GDS, sign-off and own checks"
 	@echo "make views      the hand-off views into build/views after make signoff"
+	@echo "make views-check  read the hand-off views back as an integrator would"
 	@echo "make synth-tile, synth-top, synth-counts, tile-place, top-place"
 
 # Vectors from the reference model
@@ -145,18 +147,5 @@ signoff-top:
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py
 
-# Hand-off views: layouts, abstract, models, netlists and parasitics from the
-# sign-off runs, and the constraints
-VIEWS = build/views
-views:
-	mkdir -p $(VIEWS)
-	cp $(TILE_TOP_VIEWS)/mlse_tile.lef $(TILE_TOP_VIEWS)/mlse_tile.gds $(TILE_TOP_VIEWS)/mlse_tile_*.lib $(VIEWS)/
-	cp build/mlse_top/flow/final.gds $(VIEWS)/mlse_top.gds
-	for level in mlse_tile mlse_top; do \
-	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v || exit 1; \
-	  for corner in SS TT FF; do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(VIEWS)/$${level}_$$corner.spef || exit 1; \
-	  done; \
-	done
-	cp constraints/mlse_tile.sdc constraints/mlse_top.sdc constraints/mlse_top_constants.sdc $(VIEWS)/
-	@ls $(VIEWS)
+# Hand-off views from the signed-off layouts, and the check that reads them back
+views: handoff-views

@@ -33,6 +33,7 @@ JUDGE = [
     "scan-sim-top",
     "flat-timing",
     "views",
+    "views-check",
 ]
 
 
