@@ -78,7 +78,7 @@ def read_gds(check, views):
         layouts[level] = (layout, tops[0])
     if len(layouts) != 2:
         return {}
-    tile_layout, tile_top = layouts["mlse_tile"]
+    _, tile_top = layouts["mlse_tile"]
     top_layout, top_top = layouts["mlse_top"]
     merged = top_layout.cell("mlse_tile")
     if merged is None:
@@ -136,6 +136,9 @@ def read_floorplan(check, views, args, gds_figures):
             instances.append(fields)
         elif fields[0] != "die":
             check.fail(f"floorplan: unread line {line}")
+    if master is None:
+        check.fail(f"floorplan: no abstract of mlse_tile in {output}")
+        return
     signal_pins = {name for name, (kind, _) in pins.items() if kind not in ("POWER", "GROUND")}
     bare = sorted(name for name, (_, shapes) in pins.items() if shapes == 0)
     check.write(f"  mlse_tile.lef: class {master[2]}, {float(master[3]):.3f} x {float(master[4]):.3f} um, "
@@ -401,6 +404,11 @@ def read_timing(check, views, args):
                                                  row["worst_pin_difference"]))
         check.write(f"  largest difference between the SDCs: {max(abs(worst['setup'] - worst['setup_project']), abs(worst['hold'] - worst['hold_project']), worst['worst_pin_difference']):.4f} ps "
                     f"({worst['level']} {worst['mode']} {worst['corner']})")
+        signed = [abs(row[side] - row[f"{side}_signoff"]) for row in summary for side in ("setup", "hold")
+                  if row[f"{side}_signoff"] is not None]
+        if signed:
+            check.write(f"  largest difference of a worst slack from the sign-off's figure: {max(signed):.4f} ps "
+                        f"(the figures are given to 0.001 ps)")
         check.write(f"  tile_pos read as each tile's own number in {positions_read * 2 - positions_wrong} "
                     f"of {positions_read * 2} sessions of the top")
     return summary
@@ -424,6 +432,9 @@ def describe_inputs(check, views, args):
         check.write(f"  layout {layout}: {stamp(path) if path.exists() else 'missing'}")
     check.write()
     check.write("Views")
+    if not views.is_dir():
+        check.fail(f"no folder {views}")
+        return
     for path in sorted(views.iterdir()):
         note = ""
         if path.suffix == ".sdc":
@@ -470,19 +481,20 @@ def main():
     for name in missing:
         check.fail(f"missing {name}")
     if not missing:
-        log("reading the GDS files")
-        try:
-            gds_figures = read_gds(check, args.views)
-        except ImportError as error:
-            check.fail(f"KLayout's Python module: {error}")
-            gds_figures = {}
-        log("reading the abstract into the top's floorplan")
-        read_floorplan(check, args.views, args, gds_figures)
-        log("reading the netlists with supplies")
-        read_supply_netlists(check, args.views, args.signoff)
-        log(f"timing {len(LEVELS) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time")
-        summary = read_timing(check, args.views, args)
-        (args.out / "timing.json").write_text(json.dumps(summary, indent=1) + "\n")
+        gds_figures = {}
+        steps = [
+            ("reading the GDS files", lambda: gds_figures.update(read_gds(check, args.views))),
+            ("reading the abstract into the top's floorplan", lambda: read_floorplan(check, args.views, args, gds_figures)),
+            ("reading the netlists with supplies", lambda: read_supply_netlists(check, args.views, args.signoff)),
+            (f"timing {len(LEVELS) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time",
+             lambda: (args.out / "timing.json").write_text(json.dumps(read_timing(check, args.views, args), indent=1) + "\n")),
+        ]
+        for title, step in steps:
+            log(title)
+            try:
+                step()
+            except Exception as error:
+                check.fail(f"{title}: {type(error).__name__}: {error}")
 
     check.write()
     if check.failures:
