@@ -12,28 +12,29 @@ each new layout.
 Hand-off views
 --------------
 
-``make views`` builds every view from this checkout into ``build/views/``:
+``make views`` builds every view from the signed-off layouts into
+``build/views/``, and ``make views-check`` reads them back as you would:
 
-====================================  ==========================================
-View                                  Contents
-====================================  ==========================================
-``mlse_tile.gds``, ``.lef``           the tile's layout and abstract
-``mlse_tile_{ss,tt,ff}.lib``          the tile's timing models in functional
-                                      mode, one corner each
-``mlse_tile_{ss,tt,ff}_shift.lib``    the tile's timing models in scan shift
-``mlse_top.gds``                      the top, with the tile's layout merged in
-``mlse_top.v``                        the top's routed netlist, tiles as
-                                      instances
-``mlse_tile.v``                       the tile's routed netlist
-``*.spef``                            parasitics of each level at each corner
-stand-alone SDCs                      one for each level, mode and corner, with
-                                      the clock reference resolved to a number
-``mlse_top.sdc``, ``mlse_tile.sdc``   the constraints of the sign-off, both
-                                      modes
-``mlse_top_constants.sdc``            the case analysis of the tile inputs that
-                                      the top's ties hold constant, which
-                                      ``mlse_top.sdc`` reads from its own folder
-====================================  ==========================================
+=======================================  =======================================
+View                                     Contents
+=======================================  =======================================
+``mlse_tile.gds``, ``mlse_tile.lef``     the tile's layout and abstract
+``mlse_tile_func_{ss,tt,ff}.lib``        the tile's timing models in functional
+                                         mode, one corner each
+``mlse_tile_shift_{ss,tt,ff}.lib``       the tile's timing models in scan shift
+``mlse_tile.v``, ``mlse_tile.pg.v``      the tile's routed netlist, without and
+                                         with supply connections
+``mlse_top.gds``                         the top, with the tile's layout merged
+``mlse_top.v``, ``mlse_top.pg.v``        the top's routed netlist with the tiles
+                                         as instances, without and with supply
+                                         connections (for the chip's LVS)
+``mlse_tile_{ss,tt,ff}.spef``,           parasitics of each level at each
+``mlse_top_{ss,tt,ff}.spef``             corner, from the sign-off's extraction
+``<level>_<mode>_<corner>.sdc``          stand-alone constraints of each level,
+                                         mode and corner, with the clock
+                                         reference resolved to numbers and the
+                                         top's constant tile inputs included
+=======================================  =======================================
 
 Outline and placement
 ---------------------
@@ -207,8 +208,8 @@ Timing models
 -------------
 
 Time the top with the tile's models, which hold the tile's own parasitics.
-Use the functional views (``mlse_tile_<corner>.lib``) in functional mode and
-the shift views (``mlse_tile_<corner>_shift.lib``) in scan shift, where
+Use the functional views (``mlse_tile_func_<corner>.lib``) in functional mode
+and the shift views (``mlse_tile_shift_<corner>.lib``) in scan shift, where
 ``scan_en`` and the chains through the tile are timed.
 
 Tie the position code ``tile_pos`` of tile ``i`` to ``i``, as the top's
@@ -218,7 +219,10 @@ each written with the code tied. An arc whose delay differs between positions
 appears once for each set of positions with its own tables, under a condition
 on ``tile_pos``. An arc that a position does not have is absent at that
 position. The tied code therefore enables exactly its own position's arcs and
-delays. The models have no arcs from ``tile_pos`` itself. With ``tile_pos``
+delays. Each position's model is also written with the tile inputs that the
+top's ties hold constant at that position held, as the stand-alone
+constraints hold them, so that gates with state-dependent arcs take the same
+arcs as in flat timing. The models have no arcs from ``tile_pos`` itself. With ``tile_pos``
 left open, every arc of every position is enabled, and the lanes chain tiles
 that the netlist never chains.
 
