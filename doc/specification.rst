@@ -285,6 +285,34 @@ the blocks and packets in flight are dropped, the state metrics are zero, the
 boundary registers are cleared and the targets return to their defaults. The
 exact cycles are on the Interface page.
 
+Size
+----
+
+The requirements estimate about 28,000 cells for a tile, 12,000 for the top's
+own logic and 460,000 placed cells for the whole block. The frozen RTL gives
+these counts (runs tile-route-3 and top-route-4):
+
+==================  =============  ===========  ==========  ======================
+Level               Estimate       Synthesized  Placed      Placed, with fill,
+                                                            taps and decaps
+==================  =============  ===========  ==========  ======================
+tile                about 28,000   24,587       34,291      61,024
+top's own logic     about 12,000   2,745        12,953      141,229 with 16 tiles
+whole block         about 460,000  396,137      561,609
+==================  =============  ===========  ==========  ======================
+
+The tile is close to its estimate, and placement adds about 40 %, most of it
+hold buffers (6,548), repair and the clock tree. The top's own logic is much
+smaller than planned. Its units (input and output registers, the state-metric
+update, the boundary states and the configuration decoder) synthesize to
+about 2,800 cells, and the rest of its placed cells are repeaters for the
+broadcasts across the 706 um row, hold buffers and the clock tree. The
+planned size of the top's own logic is therefore about 2,800 cells
+synthesized and 13,000 placed, and the whole block about 400,000 cells
+synthesized and 560,000 placed. The sign-off's size check holds each
+synthesized netlist to its locked plan (56,000 cells for the tile and 24,000
+for the top), which both meet.
+
 Floorplan
 ---------
 
