@@ -313,7 +313,9 @@ Status of the covers
 The nine testbench cases exist as vectors that the reference model writes, for
 both segment lengths, and the testbench passes all of them on the RTL at both
 lengths. Every cover above has run, and the run records in runs/ hold their
-figures. Both levels pass their whole sign-off in runs tile-route-3 and
-top-route-3. The one cover that still misses its target is flat against
-hierarchical timing (S2, R14): 33.2 ps against 10 ps, on the tiles' own scan
-loops through the top, where the model is the pessimistic side.
+figures. Both levels pass their whole sign-off in the release run
+(release-2), on the tile of run tile-route-3 and the top of run top-route-4.
+Flat against hierarchical timing (S2, R14, S8) now agrees within 8.7 ps on
+every tile-boundary path in both modes at SS and FF (run tile-models-1), but
+the tile's model is the optimistic side by up to 7.8 ps on some paths, so
+that cover still misses and stands in the pending list.
