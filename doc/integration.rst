@@ -158,7 +158,8 @@ arrival. Every picosecond between their clock and the reference comes out of a
 setup or a hold budget on one side of the boundary.
 
 The clock figures were measured on the routed layouts of runs tile-route-3
-and top-route-3, one corner in each timing session, by the clock reports of
+and top-route-4 (the layouts of the release run), one corner in each timing
+session, by the clock reports of
 ``make tile-clock`` and ``make top-clock``. Arrivals are counted from the
 ``clk`` pin, on parasitics extracted from the routed layout. Apart from the
 reference register's early and late arrivals, every figure is taken midway
@@ -169,19 +170,19 @@ Top, corner       Port        Reference register   Earliest  Latest    Skew
                   registers   (early / mid /       register  register  (ps)
                   (mean, ps)  late, ps)            (ps)      (ps)
 ================  ==========  ===================  ========  ========  ======
-SS, 0.63 V, 100C  428.6       396.8 / 427.4 /      393.6     482.4     88.8
-                              458.1
-TT                322.4       299.0 / 321.5 /      302.9     368.4     65.4
-                              344.1
-FF                261.5       242.3 / 260.6 /      251.4     305.6     54.1
-                              279.0
+SS, 0.63 V, 100C  420.2       390.6 / 420.6 /      371.9     454.5     82.6
+                              450.6
+TT                315.6       294.6 / 316.0 /      287.6     348.5     60.9
+                              337.4
+FF                255.7       238.6 / 256.1 /      241.2     290.2     49.1
+                              273.6
 ================  ==========  ===================  ========  ========  ======
 
 The port registers are the 787 registers that ``eq_*`` feed and that drive
 ``fec_*``. The earliest and latest registers range over every flop of the top
 and every register inside the tiles, which are counted at the tile's ``clk``
 pin plus the insertion that the tile's model gives at that pin's slew. The
-latest registers are in tile 11, one of the four tiles (0, 3, 11 and 15) whose
+latest registers are in tile 0 (tile 3 at FF), two of the four tiles (0, 3, 11 and 15) whose
 clock comes one buffer later than the others' to give their lane and broadcast
 inputs more time. The top's targets, insertion at most 595 ps and skew at most
 100 ps to every flop, are stated at SS.
@@ -364,8 +365,9 @@ top 0, 2, 4, 6, 9, 11, 13          59         4,523   4,523, inverted
 top 1, 3, 5, 7, 8, 10, 12, 14, 15  60         4,524   4,524, true
 =================================  =========  ======  ==================
 
-The lengths are those of run top-route-3, in which the top's share still came
-after tile i's second chain. The new order has not been simulated yet.
+The lengths and inversions are those that the scan shift simulation measured
+on the top of run top-route-4, the layout of the release run, with the top's
+share between each tile's two chains.
 
 Shifting does not depend on ``rst_n``, because no flop on a chain has an
 asynchronous reset. Hold ``rst_n`` high throughout test, so that the two

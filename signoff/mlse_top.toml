@@ -46,10 +46,10 @@ output_ns = [0.0, 0.400]
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mlse_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and the sixteen chains stitched after placement; scan_en is low in functional use"
+reason = "the scan flops are swapped in and the sixteen chains stitched after placement; scan_en is low in functional use. The stitch puts the top's share of each chain between its tile's two chains, so each tile's scan_in[1] is driven by a top flop, not by the tile's own scan_out[0] as in the RTL. The tiles' scan inputs feed only the scan flops' SI pins, which scan_en low ignores (the tile's own sign-off proves it with scan_en at 0), so they are held at 0 for the comparison"
 
 [[crossing]]
 scheme = "reset"

@@ -82,7 +82,9 @@ export TOP_PIN_GAP_TRACKS = 1
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_M7_PAIRS_PER_TILE = 3
-export TOP_CHANNEL_STRAP_PAIRS = 3
+# Four pairs of M3 straps feed each channel's rows; with three, the 7/8
+# channel's repair buffers dropped VSS by 2.64 % against 2.5 %.
+export TOP_CHANNEL_STRAP_PAIRS = 4
 
 # Routing layers, with power alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
