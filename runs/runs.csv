@@ -25,3 +25,10 @@ tile-route-3,293c494,mlse_tile,route,-6.3,-144.4,18.3,,0,4567.9,own report at SS
 tile-route-3,293c494,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,whole sign-off with --record: SIGNOFF PASS; hold at SS +28.0; static drop 0.35%; 29.9 mW
 top-route-3,2d604ff,mlse_top,route,-1.2,-1.7,32.0,,0,,own report with merged views at SS without CRPR; cfg_level broadcast to tile 0; clock 482.4/88.8 ps
 top-route-3,7be4fe8,mlse_top,signoff,1.2,0.0,12.8,,0,1421.4,whole sign-off with --record: SIGNOFF PASS 29 checks; static drop VDD 2.30% VSS 2.46%; 487.2 mW; clock 482.4/88.8 ps
+top-route-4-t1,9bb0c89,mlse_top,route,-56.4,-358.2,41.0,,0,,own report at SS; combined views in the flow; configuration broadcast into tile 14; shift-only arcs timed at the func period
+top-route-4-t2,88ee3ee,mlse_top,route,,,,,2,,func views in the flow; router left 2 shorts between stacked OA332x2 gates; final report stopped (RCX-0577)
+top-route-4,a04db55,mlse_top,route,29.2,0.0,13.9,,0,,own report at SS (hold at FF); 3-3 complex gates barred; scan share between each tile's chains; clock 454.5/82.6 ps
+top-route-4,a04db55,mlse_top,signoff-timing,41.4,0.0,14.9,,0,,sign-off timing checks only: 8 pass; flat timing all classes within 8.7 ps
+release-2,67a7315,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,make signoff from a clean clone: SIGNOFF PASS 27 checks; layout identical to tile-route-3
+release-2,67a7315,mlse_top,signoff,41.4,0.0,14.9,,,,stopped: equiv and rtl (tile scan_in[1] rewired) and VSS drop 2.64% failed
+top-route-5,45edf7f,mlse_top,signoff-timing,10.1,0.0,16.6,,0,,four pairs of channel straps: VSS drop 2.23%; equiv and rtl pass with the tiles' scan inputs held at 0; own report +6.1 ps at SS
