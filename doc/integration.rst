@@ -158,8 +158,8 @@ arrival. Every picosecond between their clock and the reference comes out of a
 setup or a hold budget on one side of the boundary.
 
 The clock figures were measured on the routed layouts of runs tile-route-3
-and top-route-4 (the layouts of the release run), one corner in each timing
-session, by the clock reports of
+and top-route-5 (the layouts of the release run release-3), one corner in each
+timing session, by the clock reports of
 ``make tile-clock`` and ``make top-clock``. Arrivals are counted from the
 ``clk`` pin, on parasitics extracted from the routed layout. Apart from the
 reference register's early and late arrivals, every figure is taken midway
@@ -170,22 +170,23 @@ Top, corner       Port        Reference register   Earliest  Latest    Skew
                   registers   (early / mid /       register  register  (ps)
                   (mean, ps)  late, ps)            (ps)      (ps)
 ================  ==========  ===================  ========  ========  ======
-SS, 0.63 V, 100C  420.2       390.6 / 420.6 /      371.9     454.5     82.6
-                              450.6
-TT                315.6       294.6 / 316.0 /      287.6     348.5     60.9
-                              337.4
-FF                255.7       238.6 / 256.1 /      241.2     290.2     49.1
-                              273.6
+SS, 0.63 V, 100C  447.2       415.8 / 446.9 /      377.9     466.2     88.3
+                              477.9
+TT                334.1       309.9 / 334.1 /      291.6     352.3     60.8
+                              358.3
+FF                269.1       251.8 / 269.2 /      244.3     293.2     49.0
+                              286.6
 ================  ==========  ===================  ========  ========  ======
 
 The port registers are the 787 registers that ``eq_*`` feed and that drive
 ``fec_*``. The earliest and latest registers range over every flop of the top
 and every register inside the tiles, which are counted at the tile's ``clk``
 pin plus the insertion that the tile's model gives at that pin's slew. The
-latest registers are in tile 0 (tile 3 at FF), two of the four tiles (0, 3, 11 and 15) whose
-clock comes one buffer later than the others' to give their lane and broadcast
-inputs more time. The top's targets, insertion at most 595 ps and skew at most
-100 ps to every flop, are stated at SS.
+earliest registers are in tile 10. The latest are in tile 3 at TT and FF, one
+of the four tiles (0, 3, 11 and 15) whose clock comes one buffer later than
+the others' to give their lane and broadcast inputs more time, and at SS a
+symbol-valid register of the top above tile 6. The top's targets, insertion
+at most 595 ps and skew at most 100 ps to every flop, are stated at SS.
 
 ================  ==========  ===================  ========  ========  ======
 Tile, corner      Port        Reference register   Earliest  Latest    Skew
@@ -366,8 +367,8 @@ top 1, 3, 5, 7, 8, 10, 12, 14, 15  60         4,524   4,524, true
 =================================  =========  ======  ==================
 
 The lengths and inversions are those that the scan shift simulation measured
-on the top of run top-route-4, the layout of the release run, with the top's
-share between each tile's two chains.
+on the top of run top-route-4, with the top's share between each tile's two
+chains. The release run repeats the simulation on its own layout.
 
 Shifting does not depend on ``rst_n``, because no flop on a chain has an
 asynchronous reset. Hold ``rst_n`` high throughout test, so that the two
