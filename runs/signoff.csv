@@ -18,16 +18,16 @@ mlse_tile,wire_length_um,178678
 mlse_top,bench_cycles,1631
 mlse_top,bench_latency_cycles,20
 mlse_top,bench_throughput_gbd,106.366
-mlse_top,cell_area_um2,1421.42
+mlse_top,cell_area_um2,1462.71
 mlse_top,core_area_um2,138706
 mlse_top,die_area_um2,140575
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,68
-mlse_top,hold_slack_ns,0.012828
+mlse_top,hold_slack_ns,0.016645
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,487.17
-mlse_top,setup_slack_ns,0.001176
-mlse_top,synth_cells,2773
-mlse_top,timed_endpoints,14816
-mlse_top,wire_length_um,239957
+mlse_top,power_mw,487.486
+mlse_top,setup_slack_ns,0.01009
+mlse_top,synth_cells,2745
+mlse_top,timed_endpoints,16288
+mlse_top,wire_length_um,242154
