@@ -168,6 +168,13 @@ unchanged, and the cause of the 6 ps inside the model writer was not found.
 ``scripts/flat_timing.py`` now fails a model that is optimistic by more than
 0.5 ps, and the item stays open in the pending list with these figures.
 
+On the release layout (run release-3), whose top has a fourth pair of straps
+in every channel and was placed again, the same check gave lanes, slots and
+scan ports within 8.6 ps, ``scan_en`` into tile 14 in shift 11.4 ps apart at FF
+(setup, the model pessimistic), and the model optimistic by up to 7.0 ps
+(``scan_en`` hold into tile 14 in shift at SS), 6.0 ps on lanes and 4.4 ps on
+slots. The ``scan_en`` class thus misses the 10 ps target there as well.
+
 Commands::
 
     make tile-top-views          # 96 position models, merged and combined
