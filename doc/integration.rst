@@ -6,8 +6,8 @@ sixteen copies of one hardened tile, ``mlse_tile``, in a row. You place the top
 once for each lane, between the lane's feed-forward equalizer to the north and
 its FEC decoder to the south. The ports and their cycle-by-cycle behaviour are
 on the Interface page. The measured figures in these notes come from the
-routed layouts of runs tile-route-3 and top-route-3, and they will change with
-each new layout.
+routed layouts of the release run (release-3), whose tile is that of run
+tile-route-3.
 
 Hand-off views
 --------------
@@ -311,15 +311,15 @@ the levels, because their drops add:
 Level     Limit     VDD              VSS
 ========  ========  ===============  ===============
 tile      0.5 %     0.35 %           0.32 %
-top       2.5 %     2.30 % (16.1     2.46 % (17.2
+top       2.5 %     2.07 % (14.5     2.23 % (15.6
                     mV)              mV)
-together  3 %       2.65 %           2.78 %
+together  3 %       2.42 %           2.55 %
 ========  ========  ===============  ===============
 
-The tile's figures are from run tile-route-3 and the top's from run
-top-route-3. The top's worst drop on both rails lies in the channel between
-tiles 7 and 8, about 125 um from the south edge. The workload draws 487 mW in
-the top with its tiles at TT, 29.9 mW in each tile.
+The figures are from the release run (release-3). The top's worst drop on
+both rails lies in the channel between tiles 7 and 8, about 125 um from the
+south edge, whose rows four pairs of M3 straps feed from the bands. The
+workload draws 487 mW in the top with its tiles at TT, 29.9 mW in each tile.
 
 Scan
 ----
@@ -367,8 +367,8 @@ top 1, 3, 5, 7, 8, 10, 12, 14, 15  60         4,524   4,524, true
 =================================  =========  ======  ==================
 
 The lengths and inversions are those that the scan shift simulation measured
-on the top of run top-route-4, with the top's share between each tile's two
-chains. The release run repeats the simulation on its own layout.
+on the top of the release run (release-3), with the top's share between each
+tile's two chains.
 
 Shifting does not depend on ``rst_n``, because no flop on a chain has an
 asynchronous reset. Hold ``rst_n`` high throughout test, so that the two
@@ -380,15 +380,13 @@ is cleared, and the internal reset register captures an asserted reset.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in runs tile-route-3 and top-route-3. One target
-of the project's own checks is missed. The tile's models agree with flat
-timing only within 33.2 ps at SS and 19.5 ps at FF, against 10 ps. The worst
-paths run from each tile's ``scan_out[0]`` through the top into the same tile's
-``scan_in[1]``, where flat timing removes 63 ps of clock pessimism common
-inside the tile and a model can remove only the 30 ps up to its ``clk`` pin,
-so the model is the pessimistic side. Other tile-boundary paths differ by up to
-17 ps. In shift, 1,584 tile pins per check are timed only by flat timing,
-because those views were written in functional mode, and their paths meet by
-320 ps or more. The new chain order and the shift views are meant to close
-these, and neither has been measured on a layout yet. The top's DRC deck ran
-on 284 of its 1,420 windows.
+Both levels give SIGNOFF PASS in the release run (release-3), and both pass
+the sign-off's release bars. One target of the project's own checks is
+missed. The tile's models agree with flat timing within 8.7 ps on every
+tile-boundary path in both modes at SS and FF, against 10 ps, but on a few
+hundred pins a check the model is the optimistic side, by up to 7.8 ps
+(``scan_en`` into the tiles, hold in shift at SS), 6.0 ps on lanes and 4.4 ps
+on slots. Allow that much margin where your own timing of the top relies on
+the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
+that the sign-off draws, and no marker outside the rules that stock blocks
+break too was found there.

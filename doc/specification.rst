@@ -290,15 +290,15 @@ Size
 
 The requirements estimate about 28,000 cells for a tile, 12,000 for the top's
 own logic and 460,000 placed cells for the whole block. The frozen RTL gives
-these counts (runs tile-route-3 and top-route-4):
+these counts (release run release-3):
 
 ==================  =============  ===========  ==========  ======================
 Level               Estimate       Synthesized  Placed      Placed, with fill,
                                                             taps and decaps
 ==================  =============  ===========  ==========  ======================
 tile                about 28,000   24,587       34,291      61,024
-top's own logic     about 12,000   2,745        12,953      141,229 with 16 tiles
-whole block         about 460,000  396,137      561,609
+top's own logic     about 12,000   2,745        13,694      141,253 with 16 tiles
+whole block         about 460,000  396,137      562,350
 ==================  =============  ===========  ==========  ======================
 
 The tile is close to its estimate, and placement adds about 40 %, most of it
@@ -308,7 +308,7 @@ update, the boundary states and the configuration decoder) synthesize to
 about 2,800 cells, and the rest of its placed cells are repeaters for the
 broadcasts across the 706 um row, hold buffers and the clock tree. The
 planned size of the top's own logic is therefore about 2,800 cells
-synthesized and 13,000 placed, and the whole block about 400,000 cells
+synthesized and 14,000 placed, and the whole block about 400,000 cells
 synthesized and 560,000 placed. The sign-off's size check holds each
 synthesized netlist to its locked plan (56,000 cells for the tile and 24,000
 for the top), which both meet.
@@ -444,18 +444,22 @@ output delay of 150 ps. ``tile_pos`` is tied at the top and is not timed.
 Other budgets
 ~~~~~~~~~~~~~
 
-==================  ==============================  ==========================
-Item                Target                          Plan
-==================  ==============================  ==========================
-tile clock          insertion 170 to 230 ps,        M5 trunk, about 200 ps
-                    skew 80 ps
-top clock           insertion at most 595 ps,       top tree to tile pins
-                    skew 100 ps to every flop       about 200 ps
-SLVT                at most 25 % of cells, each     LVT is the base flavour
-                    level
-static IR drop      3 % per rail                    tile 0.5 %, top 2.5 %
-latency             at most 28 cycles               20
-==================  ==============================  ==========================
+==================  ==========================  =================  ============================
+Item                Target                      Plan               Measured (release run)
+==================  ==========================  =================  ============================
+tile clock          insertion 170 to 230 ps,    M5 trunk, about    186.8 to 225.6 ps, skew
+                    skew 80 ps                  200 ps             38.8 ps
+top clock           insertion at most 595 ps,   top tree to tile   466.2 ps, skew 88.3 ps
+                    skew 100 ps to every flop   pins about 200 ps
+SLVT                at most 25 % of cells,      LVT is the base    tile 13.0 %, top 0.8 %
+                    each level                  flavour
+static IR drop      3 % per rail                tile 0.5 %, top    tile 0.35 % VDD, 0.32 % VSS;
+                                                2.5 %              top 2.07 % VDD, 2.23 % VSS
+latency             at most 28 cycles           20                 20 for every block
+==================  ==========================  =================  ============================
+
+The measured figures come from the release run (release-3): the clocks at SS
+from the own clock scripts, the rest from the sign-off.
 
 RTL freeze
 ----------
