@@ -380,13 +380,13 @@ is cleared, and the internal reset register captures an asserted reset.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the release run (release-3), and both pass
-the sign-off's release bars. One target of the project's own checks is
-missed. The tile's models agree with flat timing within 8.7 ps on every
-tile-boundary path in both modes at SS and FF, against 10 ps, but on a few
-hundred pins a check the model is the optimistic side, by up to 7.8 ps
-(``scan_en`` into the tiles, hold in shift at SS), 6.0 ps on lanes and 4.4 ps
-on slots. Allow that much margin where your own timing of the top relies on
+Both levels give SIGNOFF PASS in the release run (release-3). One target of
+the project's own checks is missed. The tile's models agree with flat timing
+within 8.6 ps on lanes, slots and scan ports in both modes at SS and FF, and
+within 11.4 ps on ``scan_en`` into the tiles in shift (the model pessimistic),
+against 10 ps. On a few hundred pins a check the model is the optimistic
+side, by up to 7.0 ps (``scan_en`` into the tiles, hold in shift at SS),
+6.0 ps on lanes and 4.4 ps on slots. Allow that much margin where your own timing of the top relies on
 the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
 that the sign-off draws, and no marker outside the rules that stock blocks
 break too was found there.
