@@ -305,7 +305,7 @@ decision of every block with the reference model.
        path into a tile starts at one (specification, Clocks, resets and
        modes). The chains keep their lengths.
      - Flat against hierarchical timing in both modes, and the scan shift
-       simulation of the top (run top-route-4).
+       simulation of the top (runs top-route-4 and release-3).
 
 Status of the covers
 --------------------
@@ -314,8 +314,8 @@ The nine testbench cases exist as vectors that the reference model writes, for
 both segment lengths, and the testbench passes all of them on the RTL at both
 lengths. Every cover above has run, and the run records in runs/ hold their
 figures. Both levels pass their whole sign-off in the release run
-(release-2), on the tile of run tile-route-3 and the top of run top-route-4.
-Flat against hierarchical timing (S2, R14, S8) now agrees within 8.7 ps on
-every tile-boundary path in both modes at SS and FF (run tile-models-1), but
-the tile's model is the optimistic side by up to 7.8 ps on some paths, so
-that cover still misses and stands in the pending list.
+(release-3). Flat against hierarchical timing (S2, R14, S8) now agrees within
+8.6 ps on lanes, slots and scan ports in both modes at SS and FF and within
+11.4 ps on ``scan_en`` into the tiles in shift (run tile-models-1), and the
+tile's model is the optimistic side by up to 7.0 ps on some paths, so that
+cover still misses and stands in the pending list.
