@@ -32,3 +32,5 @@ top-route-4,a04db55,mlse_top,signoff-timing,41.4,0.0,14.9,,0,,sign-off timing ch
 release-2,67a7315,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,make signoff from a clean clone: SIGNOFF PASS 27 checks; layout identical to tile-route-3
 release-2,67a7315,mlse_top,signoff,41.4,0.0,14.9,,,,stopped: equiv and rtl (tile scan_in[1] rewired) and VSS drop 2.64% failed
 top-route-5,45edf7f,mlse_top,signoff-timing,10.1,0.0,16.6,,0,,four pairs of channel straps: VSS drop 2.23%; equiv and rtl pass with the tiles' scan inputs held at 0; own report +6.1 ps at SS
+release-3,45edf7f,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,make signoff from a clean clone with --record: SIGNOFF PASS 27 checks; --release: PASS 28 checks
+release-3,45edf7f,mlse_top,signoff,10.1,0.0,16.6,,0,1462.7,make signoff from a clean clone with --record: SIGNOFF PASS 29 checks; drop VDD 2.07% VSS 2.23%; 487.5 mW; clock 466.2/88.3 ps; --release: record failed only

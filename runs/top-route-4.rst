@@ -77,5 +77,7 @@ wiring between neighbours in all.
 
 Flat against the tile models, both modes, SS and FF: every class within
 8.7 ps, no pin timed in one view only, and the model optimistic by up to
-7.8 ps (run tile-models-1). The whole sign-off of this layout is the release
-run (release-2).
+7.8 ps (run tile-models-1). The first release run (release-2) rebuilt this
+layout and stopped in its sign-off on the equivalence of the rewired scan
+inputs and on VSS drop, and the release layout (release-3) adds a fourth pair
+of straps in every channel.
