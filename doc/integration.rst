@@ -229,7 +229,7 @@ left open, every arc of every position is enabled, and the lanes chain tiles
 that the netlist never chains.
 
 The sign-off's constraints find the clock reference in the timing session
-itself, with a helper of the project's sign-off command that your tools do not
+itself, with a procedure of the project's sign-off command that your tools do not
 have. Use the stand-alone SDCs instead. Each holds, for its level, mode and
 corner, the clock arrivals that the reference resolved to on the routed
 layout. The maximum input and output delays count from the reference

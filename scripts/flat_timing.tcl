@@ -61,7 +61,7 @@ set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 # flat view the tiles' registers would join that mean and move the reference
 # by some 40 ps, so every path from or to a top port would differ between the
 # views by that shift alone. The flat view takes the register that the model
-# view chose, replacing the helper's choice once the constraints source it.
+# view chose, replacing the sign-off procedure's choice once the constraints source it.
 if {$step eq "flat" && $::env(FLAT_CLOCK_TREE)} {
   set handle [open $::env(FLAT_REFERENCE) r]
   set ::flat_reference [string trim [read $handle]]
