@@ -35,3 +35,17 @@ tile-picture:
 	PICTURE_LEFS="$(PICTURE_TECH) $(PICTURE_CELLS)" \
 	PICTURE_DEF=$(PICTURE_TILE_DEF) PICTURE_PNG=$(PICTURE_IMAGES)/mlse_tile_placed.png \
 	PICTURE_WIDTH=$(PICTURE_TILE_WIDTH) $(PICTURE_RUN)
+
+# Tile cells coloured by unit, with the hold buffers marked
+PICTURE_UNITS_DEF  ?= $(PICTURE_PROJECT)/build/mlse_tile/flow/final.def
+PICTURE_UNITS_PNG  ?= $(PICTURE_IMAGES)/mlse_tile_units.png
+PICTURE_UNITS_CSV  ?= $(basename $(PICTURE_UNITS_PNG)).csv
+PICTURE_UNITS_HOLD ?=
+PICTURE_UNITS_SCALE ?= 8
+
+.PHONY: tile-unit-picture
+tile-unit-picture:
+	python3 $(PICTURE_PROJECT)/scripts/unit_picture.py --def $(PICTURE_UNITS_DEF) \
+	  $(foreach lef,$(PICTURE_TECH) $(PICTURE_CELLS),--lef $(lef)) \
+	  --out $(PICTURE_UNITS_PNG) --table $(PICTURE_UNITS_CSV) --scale $(PICTURE_UNITS_SCALE) \
+	  $(if $(PICTURE_UNITS_HOLD),--hold-list $(PICTURE_UNITS_HOLD))
