@@ -27,7 +27,8 @@ TILE_ORFS = PNR_CLOSE_REACHABLE=$(TILE_CLOSE_REACHABLE) $(MAKE) --no-print-direc
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_THREADS) \
   SKIP_REPORT_METRICS=1 \
-  CTS_ARGS="$(TILE_CTS_ARGS)"
+  CTS_ARGS="$(TILE_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(PNR_PROJECT)/tools/tile_route.tcl
 
 # One session of the router on a script of the flow
 TILE_SESSION = $(PNR_EXE) -threads $(PNR_THREADS) -no_splash -exit
@@ -134,7 +135,42 @@ $(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $
 	@test -s $@ || { echo "Position view $*: FAILED, no $@"; exit 1; }
 	@echo "Position view $*: wrote $@"
 
-# Floorplan and scan rules on the placed tile
+# Floorplan and scan rules on the placed tile, and again on the routed one,
+# whose chains are stitched again along the clock tree
+.PHONY: tile-check-routed
 tile-check:
 	python3 $(PNR_PROJECT)/scripts/check_floorplan.py \
 	  --def $(TILE_FLOW)/placed.def --config $(TILE_CONFIG) --netlist $(TILE_RESULTS)/1_2_yosys.v
+
+tile-check-routed:
+	python3 $(PNR_PROJECT)/scripts/check_floorplan.py \
+	  --def $(TILE_FLOW)/final.def --config $(TILE_CONFIG) --netlist $(TILE_RESULTS)/1_2_yosys.v
+
+# Hold buffers of the routed tile by repair step and class of path
+# The names after each step tell which repair put a buffer in; the earliest
+# path through each buffer at TT gives its class and the delay it adds, and
+# the sign-off's power table of the same layout gives what it draws.
+TILE_HOLD := $(TILE_BUILD)/hold
+TILE_HOLD_STAGES := 4_cts 5_1_grt 6_final
+TILE_HOLD_POWER ?= $(PNR_PROJECT)/build/signoff/mlse_tile/power/instances.tsv
+TILE_HOLD_TABLE ?= $(TILE_HOLD)/hold_buffers.rst
+TILE_HOLD_LABEL ?=
+.PHONY: tile-hold-breakdown
+tile-hold-breakdown:
+	mkdir -p $(TILE_HOLD)
+	for stage in $(TILE_HOLD_STAGES); do \
+	  HOLD_DB=$(TILE_RESULTS)/$$stage.odb HOLD_NAMES_ONLY=1 HOLD_OUTPUT=$(TILE_HOLD)/names_$$stage.txt \
+	    $(TILE_SESSION) $(PNR_PROJECT)/scripts/hold_buffers.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  HOLD_DB=$(TILE_RESULTS)/6_final.odb HOLD_MODE=$$mode HOLD_CORNER=tt HOLD_SDC=$(TILE_SDC) \
+	  HOLD_SPEF=$(TILE_RESULTS)/6_final.spef HOLD_OUTPUT=$(TILE_HOLD)/paths_$$mode.tsv \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+	    run RUN_SCRIPT=$(PNR_PROJECT)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_$$mode || exit 1; \
+	done
+	python3 $(PNR_PROJECT)/scripts/hold_breakdown.py --level tile --label "$(TILE_HOLD_LABEL)" \
+	  --paths $(TILE_HOLD)/paths_func.tsv --paths-shift $(TILE_HOLD)/paths_shift.tsv \
+	  --stage tree=$(TILE_HOLD)/names_4_cts.txt --stage global_route=$(TILE_HOLD)/names_5_1_grt.txt \
+	  --stage routed=$(TILE_HOLD)/names_6_final.txt \
+	  --power $(TILE_HOLD_POWER) --csv $(TILE_HOLD)/hold_buffers.csv --table $(TILE_HOLD_TABLE)

@@ -103,4 +103,31 @@ top-clock:
 top-clean:
 	rm -rf $(TOP_WORK)
 
+# Hold buffers of the routed top by repair step and class of path
+# As for the tile; the tiles count through their models at TT, and the step
+# after routing is the repair on extracted wires.
+TOP_HOLD := $(TOP_PROJECT)/build/mlse_top/hold
+TOP_HOLD_STAGES := 4_cts 5_1_grt 6_final
+TOP_HOLD_POWER ?= $(TOP_PROJECT)/build/signoff/mlse_top/power/instances.tsv
+TOP_HOLD_TABLE ?= $(TOP_HOLD)/hold_buffers.rst
+TOP_HOLD_LABEL ?=
+.PHONY: top-hold-breakdown
+top-hold-breakdown:
+	mkdir -p $(TOP_HOLD)
+	for stage in $(TOP_HOLD_STAGES); do \
+	  HOLD_DB=$(TOP_RESULTS)/$$stage.odb HOLD_NAMES_ONLY=1 HOLD_OUTPUT=$(TOP_HOLD)/names_$$stage.txt \
+	    $(TOP_SESSION) $(TOP_PROJECT)/scripts/hold_buffers.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  HOLD_DB=$(TOP_RESULTS)/6_final.odb HOLD_MODE=$$mode HOLD_CORNER=tt HOLD_SDC=$(abspath $(TOP_SDC)) \
+	  HOLD_EXTRA_LIBS=$(abspath $(TOP_TILE_VIEWS))/mlse_tile_tt.lib \
+	  HOLD_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_OUTPUT=$(TOP_HOLD)/paths_$$mode.tsv \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_$$mode || exit 1; \
+	done
+	python3 $(TOP_PROJECT)/scripts/hold_breakdown.py --level top --label "$(TOP_HOLD_LABEL)" \
+	  --paths $(TOP_HOLD)/paths_func.tsv --paths-shift $(TOP_HOLD)/paths_shift.tsv \
+	  --stage tree=$(TOP_HOLD)/names_4_cts.txt --stage global_route=$(TOP_HOLD)/names_5_1_grt.txt \
+	  --stage routed=$(TOP_HOLD)/names_6_final.txt \
+	  --power $(TOP_HOLD_POWER) --csv $(TOP_HOLD)/hold_buffers.csv --table $(TOP_HOLD_TABLE)
+
 include $(TOP_PROJECT)/flow/mlse_top/picture.mk
