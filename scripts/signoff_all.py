@@ -26,6 +26,8 @@ JUDGE = [
     "reset-check",
     "constants-check",
     "tile-check",
+    "tile-check-routed",
+    "input-arrivals",
     "tile-clock",
     "top-clock",
     "slvt-share",
