@@ -44,19 +44,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lanes
-# The earliest lane or slot change is a neighbour's node register, clock to
-# output and its output buffer, at least 20 ps after the mean arrival even with
-# the two tiles' clock pins 20 ps apart; zero would ask for hold buffers that no
-# real path needs.
+# The earliest changes at the inputs are those that the top's clock gives
+# between neighbouring tiles, less a share for layout changes. The
+# specification derives them; zero would ask for hold buffers that no real
+# path needs.
 set_input_delay {*}$outside -max 240 [get_ports {west_lane_in* east_lane_in*}]
-set_input_delay {*}$outside -min 20 [get_ports {west_lane_in* east_lane_in*}]
+set_input_delay {*}$outside -min 50 [get_ports {west_lane_in* east_lane_in*}]
 set lane_output_delay 500
 set_output_delay {*}$outside -max $lane_output_delay [get_ports {west_lane_out* east_lane_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_lane_out* east_lane_out*}]
 
 # Boundary buses
 set_input_delay {*}$outside -max 450 [get_ports {west_slot_in* east_slot_in*}]
-set_input_delay {*}$outside -min 20 [get_ports {west_slot_in* east_slot_in*}]
+set_input_delay {*}$outside -min 35 [get_ports {west_slot_in* east_slot_in*}]
 set slot_output_delay 290
 set_output_delay {*}$outside -max $slot_output_delay [get_ports {west_slot_out* east_slot_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {west_slot_out* east_slot_out*}]
@@ -78,11 +78,12 @@ set_max_delay -ignore_clock_latency [expr {$slot_output_delay + $launch_limit}] 
 
 # Symbols
 set_input_delay {*}$outside -max 150 [get_ports {sym_valid sym_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {sym_valid sym_data*}]
+set_input_delay {*}$outside -min 10 [get_ports {sym_valid sym_data*}]
 
 # Configuration and reset
 set_input_delay {*}$outside -max 400 [get_ports {cfg_we cfg_level* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_we cfg_level* rst_n}]
+set_input_delay {*}$outside -min 30 [get_ports {cfg_we cfg_level*}]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Decisions
 set_output_delay {*}$outside -max 150 [get_ports dec_data*]

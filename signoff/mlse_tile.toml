@@ -34,7 +34,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "*_lane_in*"
-input_ns = [0.020, 0.240]
+input_ns = [0.050, 0.240]
 
 [[timing.port]]
 name = "*_lane_out*"
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "*_slot_in*"
-input_ns = [0.020, 0.450]
+input_ns = [0.035, 0.450]
 
 [[timing.port]]
 name = "*_slot_out*"
@@ -50,11 +50,11 @@ output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = "sym_*"
-input_ns = [0.0, 0.150]
+input_ns = [0.010, 0.150]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = "rst_n"

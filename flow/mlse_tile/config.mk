@@ -50,16 +50,33 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Repairs before routing aim 10 ps past zero for setup and hold, because the
-# extracted routes take back most of it.
+# Setup repair before routing aims 10 ps past zero, because the extracted
+# routes take back most of it. Hold repair on the tree only mends what misses
+# on placement estimates: the global route then took up to 17 ps from single
+# ends but less than 1 ps at the median, so any margin here buys buffers that
+# the later steps don't need.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+# Chains stitched again along the tree's leaves
+export TILE_SCAN_ORDER = 1
 
 # Routing
 # A hold repair of its own on the global route, with a margin that detailed
 # routing leaves positive
+# On release 1.0's layout, detailed routing took at most 5.4 ps of hold from
+# an end, 2.4 ps from one end in a hundred and nothing at the median, so 3 ps
+# here leaves the last few ends to the repair on the extracted routes.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-export TILE_ROUTED_HOLD_MARGIN = 20
+export TILE_ROUTED_HOLD_MARGIN = 3
+# Hold repair of the routed tile on extracted wires
+# The router's timer reads hold at FF about 0.7 ps above the sign-off's, so
+# the repair aims 2 ps past zero.
+export TILE_ECO_HOLD_MARGIN = 2
+# The router's timer reads the lane and slot outputs up to 10 ps later than
+# the sign-off's, since it takes the reference register's early clock for
+# their required time, so the routed repair leaves setup misses of that size
+# alone.
+export TILE_ECO_SETUP_MARGIN = -10
 # Signals start on M2, as in the kit's stock blocks: router wires on M1 over
 # the cells' pins broke the deck's rule V0.M1.AUX.3.
 export MIN_ROUTING_LAYER = M2

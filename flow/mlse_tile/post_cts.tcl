@@ -18,6 +18,11 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Stitch the scan chains along the leaves of the balanced tree
+if {$::env(TILE_SCAN_ORDER)} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
+
 # Read the constraints again on the balanced tree
 # The register that stands for the mean clock arrival moves with the balancing,
 # and a stale one left the lane inputs' hold checks about 18 ps too easy.

@@ -1,8 +1,8 @@
 # Hold repair on the global route
 
-# Repair hold on its own with a wider margin, then route the changed nets
+# Repair hold on its own with the routing margin, then route the changed nets
 # The stock repair answers setup and hold together with the margin of the tree
-# step, and detailed routing then took up to 8 ps of hold from the lane inputs.
+# step, which mends only what misses, and detailed routing takes a few ps more.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(TILE_ROUTED_HOLD_MARGIN) -verbose

@@ -35,7 +35,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/mlse_tile_ff_func
 # Repeaters stay out of SLVT: the broadcasts across the row took 1,500 SLVT
 # buffers at placement, over the 25 % share, for little speed. The 3-3 complex
 # gates stay out as in synthesis, because the router left shorts on their pins.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* \
+# Of the platform's barred xp cells, the kit's delay cells HB1xp67 to HB4xp67
+# are let through, since an eq_data input needs 120 to 160 ps at TT before its
+# register, which took strings of seven small buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* \
+  *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_* NAND2xp67_* NOR2xp67_* AOI31xp67_* OAI31xp67_* \
+  SDF* ICG* DHL* DLL* \
   DFFHQNx2_* DFFHQNx3_* DFFHQx4_* DFFLQ* \
   BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL INV*_ASAP7_75t_SL \
   OA33* AO33*
@@ -114,14 +120,15 @@ export TOP_CLOCK_MATCH_ROUNDS = 40
 export TOP_CLOCK_MATCH_TOLERANCE = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold repair before routing mends only what misses, and the repair on the
+# routed top aims 2 ps past zero: on release 1.0 the 10 ps margins left the
+# top's hold at +16.6 ps at FF, behind 5,488 hold buffers.
+export HOLD_SLACK_MARGIN = 0
 
 # Routing
 # Every legalization keeps the complex gates' padding.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/padding.tcl
-# The hold margin of the tree step holds for repairs on the routed top too, under
-# a name that the routing stage keeps.
-export TOP_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export TOP_ROUTED_HOLD_MARGIN = 2
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
