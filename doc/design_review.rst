@@ -10,7 +10,9 @@ second reading was run. The first synthesis of the tile and the first placed
 top then showed the cases S5 and S6, which changed the pipeline and the
 boundary buses, and each change was checked in the same way. The top's second
 sign-off showed S7, which changed a budget of the tile, and flat timing of the
-routed top showed S8, which changed the order of the scan chains.
+routed top showed S8, which changed the order of the scan chains. The hold
+buffers of release 1.0 showed S9 and S10, which changed the chains' order in
+the tile and the tile's minimum input delays.
 
 Findings
 --------
@@ -306,6 +308,34 @@ decision of every block with the reference model.
        modes). The chains keep their lengths.
      - Flat against hierarchical timing in both modes, and the scan shift
        simulation of the top (runs top-route-4 and release-3).
+   * - S9
+     - The tile's chains were stitched by location after global placement,
+       before the clock tree existed. On release 1.0, 2,812 of the tile's
+       6,548 hold buffers sat between scan neighbours on different leaves of
+       the tree, up to 38 ps apart, and 1,065 more between neighbours on the
+       same leaf, padded to the 20 ps margin of the global route.
+     - minor
+     - After the tree is built and balanced, the tile's chains are stitched
+       again leaf by leaf, still down and up the same four columns, so a
+       chain changes leaf 310 times in 4,464 flops. Hold repair pads those
+       crossings with about 110 buffers. No lockup latch is used, because a
+       crossing needs at most two buffers at FF. The chains keep their lengths
+       and ends (integration notes, Scan).
+     - The floorplan and scan check on the routed tile, the scan shift
+       simulation of both levels, and the hold-buffer breakdown (run hold-1).
+   * - S10
+     - The tile's minimum input delays (20 ps on lanes and slots, 0 on the
+       symbols and the configuration) were guesses. On release 1.0 the top's
+       data came at least 82, 55, 19 and 48 ps after the tiles' reference,
+       so 975 of each tile's hold buffers delayed inputs that could not
+       change that early.
+     - minor
+     - The minimum input delays follow the earliest changes measured in the
+       top, less a share for later layouts (specification, Budgets, Earliest
+       changes at the tile's inputs).
+     - ``make input-arrivals`` on each new pair of layouts, and the top's
+       sign-off, which times every tile pin against its position's model
+       (run hold-1).
 
 Status of the covers
 --------------------

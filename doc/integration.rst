@@ -341,7 +341,11 @@ Step   Segment                                          Flops
        ``scan_out[1]`` to ``scan_out[i]``
 =====  ===============================================  ==========
 
-The top's 953 scan flops are cut from west to east into sixteen shares.
+Inside a tile, each column is stitched after the clock tree is built, one
+leaf of the tree after another, so that neighbours on a chain share a leaf
+buffer or clock gate wherever they can. A tile's chains change leaf 310 times,
+and no lockup latch sits on them. The top's 953 scan flops are cut from west
+to east into sixteen shares.
 Between the two chains of a tile, no scan path leaves the tile and comes back
 into it, so the tile's model times every scan path as flat timing does.
 

@@ -441,6 +441,43 @@ come from registers in the top's bands: symbols and valid with 150 ps, the
 configuration broadcast and reset with 400 ps, and the decisions leave with an
 output delay of 150 ps. ``tile_pos`` is tied at the top and is not timed.
 
+Earliest changes at the tile's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's minimum input delays tell its hold repair how soon after the mean
+clock arrival of the tile's registers an input can change. Every input below
+comes from a register of a neighbouring tile or of the top's bands, so it
+changes no earlier than that register's clock edge, its clock to output and
+the wire in between. The top matches the tiles' clock pins to the middle of
+its own flops within 5 ps, and tiles 0, 3, 11 and 15 get their clock one
+buffer later than the rest, so a neighbour's data can come a buffer early.
+
+The earliest change of each class was measured on the routed top of release
+1.0 at FF. At each tile pin, the top's hold slack exceeds the tile's own hold
+slack from that input by exactly the time by which the data come later than
+the tile's input delay, so the earliest change is that input delay plus the
+difference. Each minimum input delay of release 1.1 stays 9 to 32 ps below
+the worst tile's earliest change, which leaves room for later layouts:
+
+=====================  ============================  ===========  ===========
+Inputs                 Earliest change, release 1.0  Release 1.0  Release 1.1
+=====================  ============================  ===========  ===========
+lane inputs            82.2 ps (tile 0)              20 ps        50 ps
+slot inputs            54.7 ps (tile 11)             20 ps        35 ps
+sym_data, sym_valid    19.0 ps (tile 11)             0 ps         10 ps
+cfg_level, cfg_we      48.2 ps (tile 8)              0 ps         30 ps
+=====================  ============================  ===========  ===========
+
+``rst_n``, ``scan_in`` and ``scan_en`` keep a minimum input delay of 0.
+``make input-arrivals`` measures the earliest changes again on the current
+layouts and fails where a minimum input delay lies later than the earliest
+change of its class in any tile. The tile's own slack is taken with the
+position code free, which can only lower it, so the measure can read a pin
+late where a position's model has fewer paths than the free tile. The top's
+sign-off times every tile pin against that position's model and fails such a
+pin. The lane inputs that feed the root's operand registers keep their hold
+buffers in every tile, although only tile 7 uses those registers.
+
 Other budgets
 ~~~~~~~~~~~~~
 
