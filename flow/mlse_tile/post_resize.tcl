@@ -9,13 +9,17 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set feedthroughs 0
 
-# Make a buffer at a pin, from one net onto another
+# Make a buffer 2 um inside the core from a pin, from one net onto another
 proc feedthrough_buffer {name master input output pin} {
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   set box [$pin getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  set core [$block getCoreArea]
+  set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - [[$buffer getMaster] getWidth], [$box xMin]))}]
+  $buffer setLocation $x [$box yMin]
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
   return $buffer
@@ -37,7 +41,7 @@ foreach bterm [$block getBTerms] {
   }
   set name "feedthrough_[incr feedthroughs]"
   set middle_net [odb::dbNet_create $block "${name}_middle"]
-  set output_net [odb::dbNet_create $block "${name}_out"]
+  set output_net [odb::dbNet_create $block "${name}_output"]
   foreach output $outputs {
     $output disconnect
     $output connect $output_net
