@@ -7,7 +7,7 @@
 # of what extraction gives.
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] .. flow mlse_top padding.tcl]
-repair_routed_timing -setup_margin 0 -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -more_rounds -all_gains
 
 # Close the route
