@@ -129,6 +129,13 @@ export HOLD_SLACK_MARGIN = 0
 # Every legalization keeps the complex gates' padding.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/padding.tcl
 export TOP_ROUTED_HOLD_MARGIN = 2
+# The router's timer launches the port inputs from the reference register's
+# early clock, the sign-off's from its late one, about 11 ps later at SS, so
+# the repair of the routed top aims setup past that. At 0 the eq_cfg broadcast
+# into the west input slice's clock gate read -2.2 ps in the router and
+# -10.5 ps at sign-off.
+export TOP_ROUTED_SETUP_MARGIN = 15
+export TOP_INPUT_LAUNCH_MARGIN = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

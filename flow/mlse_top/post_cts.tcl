@@ -22,6 +22,13 @@ unset_case_analysis [get_ports scan_en]
 # sees its hold checks, which shift times from 0 ps, nor the length of its tree.
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+
+# Launch the equalizer's inputs later by the router's reading of the reference
+# The router's timer launches them from the reference register's early clock,
+# the sign-off's from its late one, 11 ps later at SS. The constraints carry
+# the later launch into the next stages' files, and sign-off reads the
+# project's own.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {355 + $::env(TOP_INPUT_LAUNCH_MARGIN)}] [get_ports eq_*]
 estimate_parasitics -placement
 
 # Report the tree, with the tiles' own insertion
