@@ -2,32 +2,32 @@ name,figure,value
 mlse_tile,bench_cycles,1631
 mlse_tile,bench_latency_cycles,20
 mlse_tile,bench_throughput_gbd,106.366
-mlse_tile,cell_area_um2,4567.9
+mlse_tile,cell_area_um2,4132.57
 mlse_tile,core_area_um2,6505.95
 mlse_tile,die_area_um2,6740.86
 mlse_tile,excepted_endpoints,5788
 mlse_tile,exceptions,5
-mlse_tile,hold_slack_ns,0.017598
+mlse_tile,hold_slack_ns,0.005359
 mlse_tile,max_delays_ns,2.928
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,29.9484
-mlse_tile,setup_slack_ns,0.003572
+mlse_tile,power_mw,28.0013
+mlse_tile,setup_slack_ns,0.007716
 mlse_tile,synth_cells,24587
 mlse_tile,timed_endpoints,24229
-mlse_tile,wire_length_um,178678
+mlse_tile,wire_length_um,177491
 mlse_top,bench_cycles,1631
 mlse_top,bench_latency_cycles,20
 mlse_top,bench_throughput_gbd,106.366
-mlse_top,cell_area_um2,1462.71
+mlse_top,cell_area_um2,1117.66
 mlse_top,core_area_um2,138706
 mlse_top,die_area_um2,140575
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,68
-mlse_top,hold_slack_ns,0.016645
+mlse_top,hold_slack_ns,0.009363
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,487.486
-mlse_top,setup_slack_ns,0.01009
+mlse_top,power_mw,454.51
+mlse_top,setup_slack_ns,0.04
 mlse_top,synth_cells,2745
 mlse_top,timed_endpoints,16288
-mlse_top,wire_length_um,242154
+mlse_top,wire_length_um,238604
