@@ -34,3 +34,19 @@ release-2,67a7315,mlse_top,signoff,41.4,0.0,14.9,,,,stopped: equiv and rtl (tile
 top-route-5,45edf7f,mlse_top,signoff-timing,10.1,0.0,16.6,,0,,four pairs of channel straps: VSS drop 2.23%; equiv and rtl pass with the tiles' scan inputs held at 0; own report +6.1 ps at SS
 release-3,45edf7f,mlse_tile,signoff,3.6,0.0,17.6,,0,4567.9,make signoff from a clean clone with --record: SIGNOFF PASS 27 checks; --release: PASS 28 checks
 release-3,45edf7f,mlse_top,signoff,10.1,0.0,16.6,,0,1462.7,make signoff from a clean clone with --record: SIGNOFF PASS 29 checks; drop VDD 2.07% VSS 2.23%; 487.5 mW; clock 466.2/88.3 ps; --release: record failed only
+hold-1,45edf7f,mlse_tile,signoff-power,,,,,,,release 1.0 rebuilt: 34291 placed cells; 6548 hold buffers drawing 2.81 of 29.95 mW
+hold-1,45edf7f,mlse_top,signoff-power,,,,,,,release 1.0 rebuilt: 13694 placed cells; 5488 hold buffers drawing 2.37 of 8.31 mW (own cells)
+hold-1,4f12e23 with changes,mlse_tile,route,-4.2,,5.1,,,,trial e1: hold margins 0/3/2 ps; 29853 cells; 2122 hold buffers; router's figures at SS and FF
+hold-1,4f12e23 with changes,mlse_tile,signoff-timing,,,,,,,trial e2: e1 and chains stitched along the clock tree; 29156 cells; 1417 hold buffers; slack PASS
+hold-1,4f12e23 with changes,mlse_tile,route,,,,,,,trial e3: e2 and delay cells in the tile's hold repair; 29338 cells; 1530 hold buffers; not kept
+hold-1,4f12e23 with changes,mlse_tile,signoff-timing,6.5,0.0,4.5,,,,trial c2: e2 and derived minimum input delays; 28524 cells; 773 hold buffers; electrical failed on plain slot feedthroughs
+hold-1,4f12e23 with changes,mlse_top,signoff-timing,5.0,0.0,4.5,,,,trial c2: margins 0/2 ps and delay cells; 11003 cells with tiles; 3410 hold buffers
+hold-1,4f12e23 with changes,mlse_tile,route,,,,,0,4112.7,trial c4: two buffers on each slot feedthrough; 28489 cells; 756 hold buffers; electrical routing placement PASS
+release-4,58c0b66,mlse_tile,signoff,,,,,,,stopped: 8 checks failed on a net named like its driving instance (feedthrough_1_out)
+release-5,742ad6f,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,SIGNOFF PASS 26 checks
+release-5,742ad6f,mlse_top,signoff,-10.5,-10.5,,,,,stopped: setup at SS on eq_cfg into the west input slice's clock gate; router read -2.2 ps
+release-5,742ad6f,mlse_top,signoff-timing,-2.4,,8.4,,,,trial t1: routed repair aims setup 15 ps
+release-5,742ad6f,mlse_top,signoff-timing,-1.4,,8.4,,,,trial t2: routed repair aims setup 25 ps
+release-5,742ad6f,mlse_top,signoff-timing,40.0,0.0,9.4,,,,trial t3: t1 and eq_* launched 15 ps later in the top's repairs; 10669 placed cells
+release-6,7d68b78,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; 28672 placed cells; 910 hold buffers; 28.0 mW
+release-6,7d68b78,mlse_top,signoff,40.0,0.0,9.4,,0,1117.7,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; 10669 placed cells; 3236 hold buffers; 454.5 mW; drop VDD 1.96% VSS 2.12%
