@@ -344,8 +344,11 @@ The nine testbench cases exist as vectors that the reference model writes, for
 both segment lengths, and the testbench passes all of them on the RTL at both
 lengths. Every cover above has run, and the run records in runs/ hold their
 figures. Both levels pass their whole sign-off in the release run
-(release-3). Flat against hierarchical timing (S2, R14, S8) now agrees within
-8.6 ps on lanes, slots and scan ports in both modes at SS and FF and within
-11.4 ps on ``scan_en`` into the tiles in shift (run tile-models-1), and the
-tile's model is the optimistic side by up to 7.0 ps on some paths, so that
-cover still misses and stands in the pending list.
+(release-6, release 1.1; release-3 for release 1.0). Flat against
+hierarchical timing (S2, R14, S8) agrees within 10 ps in both modes at SS and
+FF but on the lanes' setup at SS (10.2 ps), and the tile's model is the
+optimistic side by up to 10.2 ps on some paths (7.0 ps on release 1.0), so
+that cover still misses and stands in the pending list. The covers of S9 and
+S10 passed on the release 1.1 layouts: the floorplan and scan check of the
+routed tile, the scan shift simulation of both levels, and
+``make input-arrivals`` (run hold-1).

@@ -6,8 +6,7 @@ sixteen copies of one hardened tile, ``mlse_tile``, in a row. You place the top
 once for each lane, between the lane's feed-forward equalizer to the north and
 its FEC decoder to the south. The ports and their cycle-by-cycle behaviour are
 on the Interface page. The measured figures in these notes come from the
-routed layouts of the release run (release-3), whose tile is that of run
-tile-route-3.
+routed layouts of the release run of release 1.1 (release-6).
 
 Hand-off views
 --------------
@@ -157,9 +156,8 @@ equalizer's launching registers and the FEC's capturing registers to that
 arrival. Every picosecond between their clock and the reference comes out of a
 setup or a hold budget on one side of the boundary.
 
-The clock figures were measured on the routed layouts of runs tile-route-3
-and top-route-5 (the layouts of the release run release-3), one corner in each
-timing session, by the clock reports of
+The clock figures were measured on the routed layouts of the release run
+release-6, one corner in each timing session, by the clock reports of
 ``make tile-clock`` and ``make top-clock``. Arrivals are counted from the
 ``clk`` pin, on parasitics extracted from the routed layout. Apart from the
 reference register's early and late arrivals, every figure is taken midway
@@ -170,22 +168,21 @@ Top, corner       Port        Reference register   Earliest  Latest    Skew
                   registers   (early / mid /       register  register  (ps)
                   (mean, ps)  late, ps)            (ps)      (ps)
 ================  ==========  ===================  ========  ========  ======
-SS, 0.63 V, 100C  447.2       415.8 / 446.9 /      377.9     466.2     88.3
-                              477.9
-TT                334.1       309.9 / 334.1 /      291.6     352.3     60.8
-                              358.3
-FF                269.1       251.8 / 269.2 /      244.3     293.2     49.0
-                              286.6
+SS, 0.63 V, 100C  429.1       398.3 / 429.3 /      366.0     450.8     84.8
+                              460.3
+TT                325.3       303.0 / 325.5 /      283.4     345.9     62.5
+                              348.1
+FF                265.9       247.9 / 266.1 /      238.2     288.8     50.6
+                              284.2
 ================  ==========  ===================  ========  ========  ======
 
 The port registers are the 787 registers that ``eq_*`` feed and that drive
 ``fec_*``. The earliest and latest registers range over every flop of the top
 and every register inside the tiles, which are counted at the tile's ``clk``
 pin plus the insertion that the tile's model gives at that pin's slew. The
-earliest registers are in tile 10. The latest are in tile 3 at TT and FF, one
-of the four tiles (0, 3, 11 and 15) whose clock comes one buffer later than
-the others' to give their lane and broadcast inputs more time, and at SS a
-symbol-valid register of the top above tile 6. The top's targets, insertion
+earliest registers are in tile 14. The latest are in tile 11, one of the four
+tiles (0, 3, 11 and 15) whose clock comes one buffer later than the others'
+to give their lane and broadcast inputs more time. The top's targets, insertion
 at most 595 ps and skew at most 100 ps to every flop, are stated at SS.
 
 ================  ==========  ===================  ========  ========  ======
@@ -193,12 +190,12 @@ Tile, corner      Port        Reference register   Earliest  Latest    Skew
                   registers   (early / mid /       register  register  (ps)
                   (mean, ps)  late, ps)            (ps)      (ps)
 ================  ==========  ===================  ========  ========  ======
-SS, 0.63 V, 100C  205.7       187.7 / 204.0 /      186.8     225.6     38.8
-                              220.3
-TT                158.9       145.5 / 158.5 /      145.5     174.6     29.1
-                              171.5
-FF                133.3       122.9 / 134.0 /      123.1     147.0     23.9
-                              145.1
+SS, 0.63 V, 100C  206.3       188.0 / 206.2 /      180.5     223.2     42.7
+                              224.3
+TT                159.4       147.5 / 160.0 /      140.2     171.9     31.7
+                              172.5
+FF                133.7       124.1 / 135.0 /      118.7     144.7     26.0
+                              146.0
 ================  ==========  ===================  ========  ========  ======
 
 In the tile, the port registers are the 652 registers one stage from a data
@@ -310,16 +307,17 @@ the levels, because their drops add:
 ========  ========  ===============  ===============
 Level     Limit     VDD              VSS
 ========  ========  ===============  ===============
-tile      0.5 %     0.35 %           0.32 %
-top       2.5 %     2.07 % (14.5     2.23 % (15.6
+tile      0.5 %     0.39 %           0.30 %
+top       2.5 %     1.96 % (13.7     2.12 % (14.8
                     mV)              mV)
-together  3 %       2.42 %           2.55 %
+together  3 %       2.35 %           2.42 %
 ========  ========  ===============  ===============
 
-The figures are from the release run (release-3). The top's worst drop on
-both rails lies in the channel between tiles 7 and 8, about 125 um from the
+The figures are from the release run (release-6). The top's worst drop on
+both rails lies in the channel between tiles 7 and 8, about 130 um from the
 south edge, whose rows four pairs of M3 straps feed from the bands. The
-workload draws 487 mW in the top with its tiles at TT, 29.9 mW in each tile.
+workload draws 454.5 mW in the top with its tiles at TT, 28.0 mW in each
+tile.
 
 Scan
 ----
@@ -371,7 +369,7 @@ top 1, 3, 5, 7, 8, 10, 12, 14, 15  60         4,524   4,524, true
 =================================  =========  ======  ==================
 
 The lengths and inversions are those that the scan shift simulation measured
-on the top of the release run (release-3), with the top's share between each
+on the top of the release run (release-6), with the top's share between each
 tile's two chains.
 
 Shifting does not depend on ``rst_n``, because no flop on a chain has an
@@ -384,13 +382,13 @@ is cleared, and the internal reset register captures an asserted reset.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the release run (release-3). One target of
+Both levels give SIGNOFF PASS in the release run (release-6). One target of
 the project's own checks is missed. The tile's models agree with flat timing
-within 8.6 ps on lanes, slots and scan ports in both modes at SS and FF, and
-within 11.4 ps on ``scan_en`` into the tiles in shift (the model pessimistic),
-against 10 ps. On a few hundred pins a check the model is the optimistic
-side, by up to 7.0 ps (``scan_en`` into the tiles, hold in shift at SS),
-6.0 ps on lanes and 4.4 ps on slots. Allow that much margin where your own timing of the top relies on
+within 10 ps in both modes at SS and FF, except the lanes' setup at SS, where
+they differ by up to 10.2 ps. On a few hundred pins a check the model is the
+optimistic side, by up to 10.2 ps (a lane into tile 11, setup at SS), 6.5 ps
+on lanes in hold and 4.2 ps on slots. Allow that much margin where your own
+timing of the top relies on
 the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
 that the sign-off draws, and no marker outside the rules that stock blocks
 break too was found there.
