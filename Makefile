@@ -25,6 +25,8 @@ help:
 	@echo "make signoff    every level from this checkout to GDS, sign-off and own checks"
 	@echo "make views      the hand-off views into build/views after make signoff"
 	@echo "make views-check  read the hand-off views back as an integrator would"
+	@echo "make input-arrivals  the tile's earliest input changes in the top against its input delays"
+	@echo "make tile-hold-breakdown, top-hold-breakdown  hold buffers by repair step and class"
 	@echo "make synth-tile, synth-top, synth-counts, tile-place, top-place"
 
 # Vectors from the reference model

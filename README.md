@@ -10,72 +10,94 @@ keeps the running state metrics and decides the block boundaries.
 
 ![Routed top: sixteen tiles in a row between the north and south bands](doc/images/mlse_top.png)
 
-**Status: release 1.0 is commit `45edf7f`. Both levels give SIGNOFF PASS on
-their whole sign-off runs in one `make signoff` from a clean clone (run
-release-3), recorded in `runs/signoff.csv`. The design is signed off at both
-levels by the sign-off command; one target of the project's own checks is
-still missed.** The tile's timing models agree with flat timing within 10 ps
-on every tile-boundary path except `scan_en` into the tiles in shift (11.4 ps,
-the model pessimistic), and they are the optimistic side by up to 7.0 ps on
-some paths (see Closed and open). Under the sign-off's release bars
-(`--release`) the tile passes and the top fails only its record check, because
-that run compared with the figures recorded before the release run. The
-picture and every figure below come from the release run unless another run
-is named; the records are in `runs/`.
+The routed tile coloured by RTL unit, with its hold buffers in red, is in
+[doc/images/mlse_tile_units.png](doc/images/mlse_tile_units.png) for release
+1.1 and [doc/images/mlse_tile_units_1_0.png](doc/images/mlse_tile_units_1_0.png)
+for release 1.0 (`make tile-unit-picture`; the legend's counts are in the CSV
+beside each picture). Both pictures, the top's and the tile's, come from the
+release run release-6 unless named otherwise.
+
+**Status: release 1.1 is commit `4f67789`, the design of `7d68b78` with the
+figures of its release run recorded. Both levels give SIGNOFF PASS on their
+whole sign-off runs in one `make signoff` from a clean clone of `7d68b78`
+(run release-6), recorded in `runs/signoff.csv`. The design is signed off at
+both levels by the sign-off command; one target of the project's own checks
+is still missed.** Release 1.1 removes most of release 1.0's hold buffers:
+the whole block places 469,421 cells against 562,350, 2 % above the
+requirements' estimate of about 460,000, and draws 454.5 mW against 487.5 mW.
+The tile's timing models agree with flat timing within 10 ps on every
+tile-boundary path but the lanes' setup at SS (10.2 ps), and they are the
+optimistic side by up to 10.2 ps on some paths, 3.2 ps more than in release
+1.0 (see Closed and open). The pictures and every figure below come from the
+release runs unless another run is named; the records are in `runs/`.
 
 ## Targets and results
 
-| Target | Limit | Tile | Top | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | release-3 |
-| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | | release-3 (testbench) |
-| Latency | at most 28 cycles, fixed | 20 cycles for every block | | release-3 (testbench) |
-| Results against the model | bit-exact | 9 of 9 cases at segment lengths 6 and 8 | | make bench at 136401e; release-3 (sign-off bench) |
-| Setup at SS, 889 ps, 5 % OCV | slack at least 0 | +3.6 ps | +10.1 ps | release-3 |
-| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +16.6 ps (+44.9 ps) | release-3 |
-| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +871.3 ps setup | release-3 |
-| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 466.2 ps, 88.3 ps | release-3 (own clock scripts) |
-| SLVT share | at most 25 % a level | 13.0 % | 0.8 % | release-3 |
-| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 2.07 %, VSS 2.23 % | release-3 |
-| Power (workload, TT) | | 29.9 mW a tile | 487 mW with the tiles | release-3 |
-| Cells | about 460,000 | 24,587 synthesized, 34,291 placed | 2,745 synthesized, 13,694 placed; 396,137 synthesized in all levels | release-3 |
-| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um fixed, 4.88:1, 57.0 % at start, 71.0 % routed | 706.726 x 198.910 um fixed, 3.55:1, channels 6.912 um, 79.3 % with the tiles | release-3 |
-| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 sampled windows, LVS pass | release-3 |
-| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 16 chains of 4,523 to 4,524, the top's flops between each tile's two chains, shifted in simulation | release-3 |
-| Flat against model timing | within 10 ps, model never optimistic | | within 8.6 ps but `scan_en` in shift (11.4 ps); optimistic by up to 7.0 ps (missed) | release-3, tile-models-1 |
+Release 1.0 is commit `45edf7f` (run release-3), release 1.1 commit `4f67789`
+(run release-6).
+
+| Target | Limit | Tile 1.0 | Tile 1.1 | Top 1.0 | Top 1.1 |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | FAIL, record only | PASS, 29 checks |
+| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | |
+| Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | |
+| Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) |
+| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +5.4 ps (+21.1 ps) | +16.6 ps (+44.9 ps) | +9.4 ps (+36.7 ps) |
+| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +7.7 ps setup | +871.3 ps setup | +847.4 ps setup |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 180.5 to 223.2 ps, 42.7 ps | 466.2 ps, 88.3 ps | 450.8 ps, 84.8 ps |
+| SLVT share | at most 25 % a level | 13.0 % | 17.4 % | 0.8 % | 2.5 % |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 0.39 %, VSS 0.30 % | VDD 2.07 %, VSS 2.23 % | VDD 1.96 %, VSS 2.12 % |
+| Power (workload, TT) | lower than release 1.0 | 29.9 mW | 28.0 mW | 487.5 mW with the tiles | 454.5 mW with the tiles |
+| Placed cells | whole block at most 506,000 (estimate about 460,000) | 34,291 | 28,672 | 13,694; block 562,350 | 10,669; block 469,421 |
+| Hold buffers | | 6,548 | 910 | 5,488 | 3,236 |
+| Synthesized cells | | 24,587 | 24,587 | 2,745 | 2,745 |
+| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 57.0 % at start | same, 64.3 % placed | 706.726 x 198.910 um, channels 6.912 um | same |
+| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass | same |
+| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 2 chains of 2,232, along the clock tree | 16 chains of 4,523 to 4,524 | same, shifted in simulation |
+| Flat against model timing | within 10 ps, model never optimistic | | | within 8.6 ps but `scan_en` (11.4 ps); optimistic by up to 7.0 ps (missed) | within 10 ps but lanes' setup at SS (10.2 ps); optimistic by up to 10.2 ps (missed) |
+
+The clock figures come from the own clock scripts, the rest from the
+sign-off. The hold buffers are counted by `make tile-hold-breakdown` and
+`make top-hold-breakdown` (run hold-1), the placed cells by the sign-off's
+placement check, without fill, taps and decaps, and the block counts sixteen
+tiles and the top.
 
 ## Closed and open
 
-Closed in this release: fixed outlines of both levels, checked at every
-floorplan; tile models written in both modes and holding the top's constant
-inputs at each position; scan chains stitched so that no scan path leaves a
-tile and comes back into it; stand-alone hand-off constraints; the hand-off
-views read back as an integrator would (runs views-1 and release-3).
+Closed in release 1.1: hold buffers cut at their causes (run hold-1). The
+tile's chains are stitched again after the clock tree, leaf by leaf (design
+review S9). Hold repair mends only misses on the tree, aims 3 ps on the
+global route and 2 ps on the routed layout, where release 1.0 aimed 10 and
+20 ps. The tile's minimum input delays follow the earliest changes that the
+top gives (design review S10, and `make input-arrivals`). The top's hold
+repair may take the kit's delay cells, which halved the buffers on `eq_data`.
 
 `signoff/pending` lists what is still open with its figure and cause. Only
-the flat timing target is: lanes, slots and scan ports agree within 8.6 ps
-and `scan_en` into the tiles in shift within 11.4 ps (the model pessimistic),
-but on a few hundred pins a check the model is the optimistic side, by up to
-7.0 ps (`scan_en` into the tiles in shift, hold at SS), 6.0 ps on lanes and
-4.4 ps on slots. On the worst lane, the model writer gives a setup
-arc 6.0 ps below the same path timed in the same session (run tile-models-1).
-The flow's own timing reads paths that count from the reference register up
-to 37 ps worse than the sign-off's timer, which no setting of the router's
-timer changes (run flow-timing-1). Mutant survivors on clock-gate enables and
-slot selects remain, and the top's are unproved (run mutants-2).
+the flat timing target is: the lanes' setup at SS differs by up to 10.2 ps,
+and on a few hundred pins a check the model is the optimistic side, by up to
+10.2 ps on lanes (setup at SS), 6.5 ps on lanes in hold and 4.2 ps on slots.
+The model writer gives some check arcs 5 to 6 ps below the same path timed
+directly in the same session (runs tile-models-1 and hold-1).
+The flow's own timing reads paths that count from the reference register
+differently from the sign-off's timer (run flow-timing-1); for the top's
+`eq_*` inputs the top's repairs now launch them 15 ps later to cover it (run
+release-5). Mutant survivors on clock-gate enables and slot selects remain,
+and the top's are unproved (run mutants-2).
 
 ## Release
 
-`make signoff` ran from a clean clone of `45edf7f` with an empty build folder
-and `SIGNOFF_ARGS=--record` (run release-3): both levels to GDS, both whole
-sign-off runs, the own checks and the hand-off views, in 150 minutes. Every step
-passed except the flat timing check (the pending item). The tile and the top
-were rebuilt identical to the layouts built stage by stage (same DEF
-checksums). The first try (release-2, at `67a7315`) stopped in the top's
-sign-off, whose equivalence and drop checks failed; the fixes are in
-`45edf7f`. `signoff run --release` gave SIGNOFF PASS (28 checks) for the tile
-and SIGNOFF FAIL for the top, with 29 checks passed and only `record` failed,
-since it compared the release layout with the figures of run top-route-3.
+`make signoff` ran from a clean clone of `7d68b78` with an empty build folder
+and `SIGNOFF_ARGS=--record` (run release-6): both levels to GDS, both whole
+sign-off runs, the own checks and the hand-off views, in 91 minutes.
+Every step passed except the flat timing check (the pending item), and both
+layouts came out identical to the trial layouts built before it (same DEF
+checksums). The two tries before it stopped on a name clash in the tile's
+netlist (release-4) and a 10.5 ps setup miss on the top's `eq_cfg` broadcast
+(release-5). With the record committed (`4f67789`), `signoff run --release`
+from a clean clone of that commit, after building both levels there again,
+gave SIGNOFF PASS at both levels: the tile with 27 checks and the top with
+29, the record checks included (run release-6).
 
 ## RTL freeze
 
@@ -104,6 +126,9 @@ module, Verilator and Python 3.
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC) into `build/views` |
 | `make views-check` | read the hand-off views back as an integrator would |
 | `make flat-timing` | the tile models against flat timing on the routed top |
+| `make input-arrivals` | the earliest changes at the tile's inputs in the routed top, against the tile's minimum input delays |
+| `make tile-hold-breakdown top-hold-breakdown` | each level's hold buffers by repair step and class, with delay and power at TT (after a whole sign-off run) |
+| `make tile-unit-picture` | the routed tile coloured by RTL unit, with its hold buffers marked |
 
 `bash .ci/run` runs `make ci` from a clean checkout, as continuous integration
 does.
