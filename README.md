@@ -14,8 +14,7 @@ The routed tile coloured by RTL unit, with its hold buffers in red, is in
 [doc/images/mlse_tile_units.png](doc/images/mlse_tile_units.png) for release
 1.1 and [doc/images/mlse_tile_units_1_0.png](doc/images/mlse_tile_units_1_0.png)
 for release 1.0 (`make tile-unit-picture`; the legend's counts are in the CSV
-beside each picture). Both pictures, the top's and the tile's, come from the
-release run release-6 unless named otherwise.
+beside each picture).
 
 **Status: release 1.1 is commit `4f67789`, the design of `7d68b78` with the
 figures of its release run recorded. Both levels give SIGNOFF PASS on their
