@@ -112,3 +112,21 @@ if {$corner eq "ss" && $position eq ""} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/mlse_tile.lef
   puts "Wrote $::env(TILE_VIEWS)/mlse_tile.lef"
 }
+
+# Raise the model's check arcs to the direct timing of this session
+# The model writer does not take every arc of the kit's full adder from CON to
+# SN, so some setup and hold arcs of the lanes came out up to 10 ps below the
+# same checks timed directly, and flat timing found the model optimistic; its
+# data-slew term also comes out low, by up to 4 ps on scan_en. model_arcs.tcl
+# times each data input's checks on the model's slew grid, and
+# scripts/model_arcs.py raises the model to that timing, and stops on any gap
+# that those two causes do not account for.
+set model_arcs_model $model
+set model_arcs_table $::env(REPORTS_DIR)/model_arcs_$corner$suffix.tsv
+source [file join $::env(FLOW_COMMON) .. mlse_tile model_arcs.tcl]
+set python python3
+if {[info exists ::env(PYTHON)] && $::env(PYTHON) ne ""} {
+  set python $::env(PYTHON)
+}
+exec $python [file normalize [file join $::env(FLOW_COMMON) .. .. scripts model_arcs.py]] \
+  --model $model --table $model_arcs_table >@ stdout 2>@ stderr
