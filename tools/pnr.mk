@@ -122,7 +122,9 @@ tile-position-views:
 
 TILE_CONSTANTS := $(PNR_PROJECT)/constraints/mlse_top_constants.sdc
 
-$(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(PNR_PROJECT)/flow/mlse_tile/write_views.tcl $(TILE_CONSTANTS)
+TILE_VIEW_SCRIPTS := $(PNR_PROJECT)/flow/mlse_tile/write_views.tcl $(PNR_PROJECT)/flow/mlse_tile/model_arcs.tcl $(PNR_PROJECT)/scripts/model_arcs.py
+
+$(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) $(TILE_VIEW_SCRIPTS) $(TILE_CONSTANTS)
 	@mkdir -p $(@D) $(TILE_REPORTS)
 	@echo "Position view $*: started"
 	@TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$(word 1,$(subst _, ,$*)) TILE_POSITION=$(lastword $(subst _, ,$*)) \
@@ -133,6 +135,7 @@ $(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
 	  || { rm -f $@; tail -n 20 $(TILE_LOGS)/views_$*.log; echo "Position view $*: FAILED, log $(TILE_LOGS)/views_$*.log"; exit 1; }
 	@test -s $@ || { echo "Position view $*: FAILED, no $@"; exit 1; }
+	@grep -h "^model_arcs: " $(TILE_LOGS)/views_$*.log || { echo "Position view $*: FAILED, no check arcs raised in $(TILE_LOGS)/views_$*.log"; exit 1; }
 	@echo "Position view $*: wrote $@"
 
 # Floorplan and scan rules on the placed tile, and again on the routed one,
