@@ -18,16 +18,16 @@ mlse_tile,wire_length_um,177491
 mlse_top,bench_cycles,1631
 mlse_top,bench_latency_cycles,20
 mlse_top,bench_throughput_gbd,106.366
-mlse_top,cell_area_um2,1117.66
+mlse_top,cell_area_um2,1101.61
 mlse_top,core_area_um2,138706
 mlse_top,die_area_um2,140575
 mlse_top,excepted_endpoints,8
 mlse_top,exceptions,68
-mlse_top,hold_slack_ns,0.009363
+mlse_top,hold_slack_ns,0.006088
 mlse_top,max_delays_ns,0.889
 mlse_top,period_ns,0.889
-mlse_top,power_mw,454.51
-mlse_top,setup_slack_ns,0.04
+mlse_top,power_mw,454.379
+mlse_top,setup_slack_ns,0.057618
 mlse_top,synth_cells,2745
 mlse_top,timed_endpoints,16288
-mlse_top,wire_length_um,238604
+mlse_top,wire_length_um,235269
