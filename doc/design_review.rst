@@ -12,7 +12,8 @@ boundary buses, and each change was checked in the same way. The top's second
 sign-off showed S7, which changed a budget of the tile, and flat timing of the
 routed top showed S8, which changed the order of the scan chains. The hold
 buffers of release 1.0 showed S9 and S10, which changed the chains' order in
-the tile and the tile's minimum input delays.
+the tile and the tile's minimum input delays. The flat timing of release 1.1
+showed S11, which changed how the tile's timing models are written.
 
 Findings
 --------
@@ -336,6 +337,22 @@ decision of every block with the reference model.
      - ``make input-arrivals`` on each new pair of layouts, and the top's
        sign-off, which times every tile pin against its position's model
        (run hold-1).
+   * - S11
+     - The model writer does not take every arc of the kit's full adder from
+       ``CON`` to ``SN`` (six of seven are conditional), and its data-slew
+       term comes out low. On release 1.1 some lane inputs' setup arcs were
+       up to 10.3 ps below the same checks timed directly, hold arcs up to
+       8 ps, and ``scan_en``'s setup up to 4.2 ps, so the top's timing with
+       the models was optimistic by up to 10.2 ps against flat timing.
+     - major
+     - Each session of the view writer times every data input's setup and
+       hold checks on the model's slew grid, with and without those arcs,
+       and raises each model value below that timing; it stops on any gap
+       that the two causes do not explain (integration notes, What is not
+       signed off).
+     - Flat against hierarchical timing on the release layouts, and the
+       check's own failure on a changed timing table (runs tile-models-2 and
+       release-7).
 
 Status of the covers
 --------------------
@@ -344,11 +361,12 @@ The nine testbench cases exist as vectors that the reference model writes, for
 both segment lengths, and the testbench passes all of them on the RTL at both
 lengths. Every cover above has run, and the run records in runs/ hold their
 figures. Both levels pass their whole sign-off in the release run
-(release-6, release 1.1; release-3 for release 1.0). Flat against
-hierarchical timing (S2, R14, S8) agrees within 10 ps in both modes at SS and
-FF but on the lanes' setup at SS (10.2 ps), and the tile's model is the
-optimistic side by up to 10.2 ps on some paths (7.0 ps on release 1.0), so
-that cover still misses and stands in the pending list. The covers of S9 and
-S10 passed on the release 1.1 layouts: the floorplan and scan check of the
-routed tile, the scan shift simulation of both levels, and
+(release-7, release 1.2; release-6 for release 1.1, release-3 for release
+1.0). Flat against hierarchical timing (S2, R14, S8, S11) agrees within
+10 ps in both modes at SS and FF but on one lane's setup at FF in shift
+(10.1 ps, the model pessimistic), and the tile's model is the optimistic side
+by up to 6.5 ps on some paths (7.0 ps on release 1.0, 10.2 ps on release
+1.1), so that cover still misses and stands in the pending list. The covers
+of S9 and S10 passed on the release 1.1 and 1.2 layouts: the floorplan and
+scan check of the routed tile, the scan shift simulation of both levels, and
 ``make input-arrivals`` (run hold-1).

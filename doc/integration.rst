@@ -221,7 +221,11 @@ position. The tied code therefore enables exactly its own position's arcs and
 delays. Each position's model is also written with the tile inputs that the
 top's ties hold constant at that position held, as the stand-alone
 constraints hold them, so that gates with state-dependent arcs take the same
-arcs as in flat timing. The models have no arcs from ``tile_pos`` itself. With ``tile_pos``
+arcs as in flat timing. Every setup and hold arc of the models is at least
+the tile's own timing of that check at the table's slews: the model writer
+leaves some arcs of the kit's full adder out and its data-slew term low, so
+the view writer times every data input's checks and raises the tables
+where they lay below (up to 10.3 ps on lanes in release 1.1's models). The models have no arcs from ``tile_pos`` itself. With ``tile_pos``
 left open, every arc of every position is enabled, and the lanes chain tiles
 that the netlist never chains.
 
@@ -382,13 +386,16 @@ is cleared, and the internal reset register captures an asserted reset.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the release run (release-6). One target of
+Both levels give SIGNOFF PASS in the release run (release-7). One target of
 the project's own checks is missed. The tile's models agree with flat timing
-within 10 ps in both modes at SS and FF, except the lanes' setup at SS, where
-they differ by up to 10.2 ps. On a few hundred pins a check the model is the
-optimistic side, by up to 10.2 ps (a lane into tile 11, setup at SS), 6.5 ps
-on lanes in hold and 4.2 ps on slots. Allow that much margin where your own
-timing of the top relies on
-the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
+within 10 ps in both modes at SS and FF, except one lane's setup at FF in
+shift, where the model is pessimistic by 10.1 ps. On a few hundred pins a
+check the model is the optimistic side, by up to 6.5 ps on a lane that passes
+ten tiles (hold in shift), 4.2 ps on slots (hold) and 3.1 ps in setup. The
+gap comes from the tile's boundary nets, which a Liberty model can only
+start at the pin: the top times each boundary net to the pin with the pin's
+capacitance lumped, and flat timing times the top's wire and the tile's
+inner wire as one net. Allow that much margin where your own timing of the
+top relies on the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
 that the sign-off draws, and no marker outside the rules that stock blocks
 break too was found there.

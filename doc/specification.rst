@@ -290,17 +290,18 @@ Size
 
 The requirements estimate about 28,000 cells for a tile, 12,000 for the top's
 own logic and 460,000 placed cells for the whole block. The frozen RTL gives
-these counts (release 1.1, run release-6; release 1.0, run release-3, in
-brackets):
+these counts (release 1.2, run release-7; release 1.0, run release-3, in
+brackets). Release 1.2 has release 1.1's tile; its top was laid out again and
+places 100 cells fewer than release 1.1's (10,669):
 
 ==================  =============  ===========  =================  ========================
 Level               Estimate       Synthesized  Placed             Placed, with fill,
                                                                    taps and decaps
 ==================  =============  ===========  =================  ========================
 tile                about 28,000   24,587       28,672 (34,291)    56,407 (61,024)
-top's own logic     about 12,000   2,745        10,669 (13,694)    with 16 tiles 138,733
+top's own logic     about 12,000   2,745        10,569 (13,694)    with 16 tiles 138,513
                                                                    (141,253)
-whole block         about 460,000  396,137      469,421 (562,350)
+whole block         about 460,000  396,137      469,321 (562,350)
 ==================  =============  ===========  =================  ========================
 
 Placement adds about 17 % to the tile: repair, port buffers, the clock tree
@@ -308,7 +309,7 @@ and 910 hold buffers, where release 1.0 had 6,548. The top's own logic is much
 smaller than planned. Its units (input and output registers, the state-metric
 update, the boundary states and the configuration decoder) synthesize to
 about 2,800 cells, and the rest of its placed cells are repeaters for the
-broadcasts across the 706 um row, 3,236 hold buffers, most of them delay cells
+broadcasts across the 706 um row, 3,157 hold buffers, most of them delay cells
 on the ``eq_data`` inputs, and the clock tree. The planned size of the top's
 own logic is therefore about 2,800 cells synthesized and 11,000 placed, and
 the whole block about 400,000 cells synthesized and 470,000 placed. The
@@ -473,8 +474,9 @@ cfg_level, cfg_we      48.2 ps (tile 8)              0 ps         30 ps
 ``rst_n``, ``scan_in`` and ``scan_en`` keep a minimum input delay of 0.
 ``make input-arrivals`` measures the earliest changes again on the current
 layouts and fails where a minimum input delay lies later than the earliest
-change of its class in any tile. On the layouts of release 1.1 it measured
-79.7, 54.8, 17.1 and 39.9 ps for the four classes (run release-6). The tile's own slack is taken with the
+change of its class in any tile. On the layouts of release 1.2 it measured
+79.7, 54.3, 21.0 and 38.9 ps for the four classes (run release-7; release 1.1:
+79.7, 54.8, 17.1 and 39.9 ps). The tile's own slack is taken with the
 position code free, which can only lower it, so the measure can read a pin
 late where a position's model has fewer paths than the free tile. The top's
 sign-off times every tile pin against that position's model and fails such a
@@ -489,16 +491,16 @@ Item                Target                      Plan               Measured (rel
 ==================  ==========================  =================  ============================
 tile clock          insertion 170 to 230 ps,    M5 trunk, about    180.5 to 223.2 ps, skew
                     skew 80 ps                  200 ps             42.7 ps
-top clock           insertion at most 595 ps,   top tree to tile   450.8 ps, skew 84.8 ps
+top clock           insertion at most 595 ps,   top tree to tile   451.6 ps, skew 87.8 ps
                     skew 100 ps to every flop   pins about 200 ps
-SLVT                at most 25 % of cells,      LVT is the base    tile 17.4 %, top 2.5 %
+SLVT                at most 25 % of cells,      LVT is the base    tile 17.4 %, top 0.9 %
                     each level                  flavour
 static IR drop      3 % per rail                tile 0.5 %, top    tile 0.39 % VDD, 0.30 % VSS;
-                                                2.5 %              top 1.96 % VDD, 2.12 % VSS
+                                                2.5 %              top 2.06 % VDD, 2.23 % VSS
 latency             at most 28 cycles           20                 20 for every block
 ==================  ==========================  =================  ============================
 
-The measured figures come from the release run (release-6): the clocks at SS
+The measured figures come from the release run (release-7): the clocks at SS
 from the own clock scripts, the rest from the sign-off.
 
 RTL freeze

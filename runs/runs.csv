@@ -50,3 +50,6 @@ release-5,742ad6f,mlse_top,signoff-timing,-1.4,,8.4,,,,trial t2: routed repair a
 release-5,742ad6f,mlse_top,signoff-timing,40.0,0.0,9.4,,,,trial t3: t1 and eq_* launched 15 ps later in the top's repairs; 10669 placed cells
 release-6,7d68b78,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; 28672 placed cells; 910 hold buffers; 28.0 mW
 release-6,7d68b78,mlse_top,signoff,40.0,0.0,9.4,,0,1117.7,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; 10669 placed cells; 3236 hold buffers; 454.5 mW; drop VDD 1.96% VSS 2.12%
+tile-models-2,c7c0d47,mlse_tile,views,,,,,,,position models' checks raised to direct timing: up to 10.32 ps at SS; flat on the release 1.1 top: optimism 10.2 -> 6.5 ps
+release-7,0d628ea,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; DEF identical to release-6; 28672 placed cells; 28.0 mW
+release-7,0d628ea,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; 10569 placed cells; 3157 hold buffers; 454.4 mW; drop VDD 2.06% VSS 2.23%
