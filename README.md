@@ -11,58 +11,74 @@ keeps the running state metrics and decides the block boundaries.
 ![Routed top: sixteen tiles in a row between the north and south bands](doc/images/mlse_top.png)
 
 The routed tile coloured by RTL unit, with its hold buffers in red, is in
-[doc/images/mlse_tile_units.png](doc/images/mlse_tile_units.png) for release
-1.1 and [doc/images/mlse_tile_units_1_0.png](doc/images/mlse_tile_units_1_0.png)
+[doc/images/mlse_tile_units.png](doc/images/mlse_tile_units.png) for releases
+1.1 and 1.2 (one layout) and [doc/images/mlse_tile_units_1_0.png](doc/images/mlse_tile_units_1_0.png)
 for release 1.0 (`make tile-unit-picture`; the legend's counts are in the CSV
 beside each picture).
 
-**Status: release 1.1 is commit `4f67789`, the design of `7d68b78` with the
+**Status: release 1.2 is commit `99b5f7a`, the design of `0d628ea` with the
 figures of its release run recorded. Both levels give SIGNOFF PASS on their
-whole sign-off runs in one `make signoff` from a clean clone of `7d68b78`
-(run release-6), recorded in `runs/signoff.csv`. The design is signed off at
+whole sign-off runs in one `make signoff` from a clean clone of `0d628ea`
+(run release-7), recorded in `runs/signoff.csv`. The design is signed off at
 both levels by the sign-off command; one target of the project's own checks
-is still missed.** Release 1.1 removes most of release 1.0's hold buffers:
-the whole block places 469,421 cells against 562,350, 2 % above the
-requirements' estimate of about 460,000, and draws 454.5 mW against 487.5 mW.
-The tile's timing models agree with flat timing within 10 ps on every
-tile-boundary path but the lanes' setup at SS (10.2 ps), and they are the
-optimistic side by up to 10.2 ps on some paths, 3.2 ps more than in release
-1.0 (see Closed and open). The pictures and every figure below come from the
-release runs unless another run is named; the records are in `runs/`.
+is still missed.** Release 1.1 removed most of release 1.0's hold buffers:
+the whole block places 469,321 cells in release 1.2 against 562,350 in 1.0,
+2 % above the requirements' estimate of about 460,000, and draws 454.4 mW
+against 487.5 mW. Release 1.2 keeps release 1.1's tile layout and writes the
+tile's timing models with their setup and hold arcs raised to the direct
+timing of the tile, which the model writer had left up to 10.3 ps low (run
+tile-models-2); the top was laid out again on those models. The models now
+agree with flat timing within 10 ps on every tile-boundary path but one lane's
+setup at FF in shift (10.1 ps, the model pessimistic), and they are the
+optimistic side by up to 6.5 ps on some paths, against 10.2 ps in release 1.1
+and 7.0 ps in release 1.0 (see Closed and open). The pictures and every
+figure below come from the release runs unless another run is named; the
+records are in `runs/`.
 
 ## Targets and results
 
 Release 1.0 is commit `45edf7f` (run release-3), release 1.1 commit `4f67789`
-(run release-6).
+(run release-6) and release 1.2 commit `99b5f7a` (run release-7). Releases 1.1
+and 1.2 have the same tile layout (the same DEF), so the tile's sign-off
+figures are the same; release 1.2 changes the tile's timing models and the
+top laid out on them.
 
-| Target | Limit | Tile 1.0 | Tile 1.1 | Top 1.0 | Top 1.1 |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks |
-| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | FAIL, record only | PASS, 29 checks |
-| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | |
-| Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | |
-| Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) |
-| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +5.4 ps (+21.1 ps) | +16.6 ps (+44.9 ps) | +9.4 ps (+36.7 ps) |
-| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +7.7 ps setup | +871.3 ps setup | +847.4 ps setup |
-| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 180.5 to 223.2 ps, 42.7 ps | 466.2 ps, 88.3 ps | 450.8 ps, 84.8 ps |
-| SLVT share | at most 25 % a level | 13.0 % | 17.4 % | 0.8 % | 2.5 % |
-| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 0.39 %, VSS 0.30 % | VDD 2.07 %, VSS 2.23 % | VDD 1.96 %, VSS 2.12 % |
-| Power (workload, TT) | lower than release 1.0 | 29.9 mW | 28.0 mW | 487.5 mW with the tiles | 454.5 mW with the tiles |
-| Placed cells | whole block at most 506,000 (estimate about 460,000) | 34,291 | 28,672 | 13,694; block 562,350 | 10,669; block 469,421 |
-| Hold buffers | | 6,548 | 910 | 5,488 | 3,236 |
-| Synthesized cells | | 24,587 | 24,587 | 2,745 | 2,745 |
-| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 57.0 % at start | same, 64.3 % placed | 706.726 x 198.910 um, channels 6.912 um | same |
-| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass | same |
-| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 2 chains of 2,232, along the clock tree | 16 chains of 4,523 to 4,524 | same, shifted in simulation |
-| Flat against model timing | within 10 ps, model never optimistic | | | within 8.6 ps but `scan_en` (11.4 ps); optimistic by up to 7.0 ps (missed) | within 10 ps but lanes' setup at SS (10.2 ps); optimistic by up to 10.2 ps (missed) |
+| Target | Limit | Tile 1.0 | Tile 1.1 and 1.2 | Top 1.0 | Top 1.1 | Top 1.2 |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks | FAIL, record only | PASS, 29 checks | PASS, 29 checks |
+| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | | |
+| Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | | |
+| Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) | +57.6 ps (+245.1 ps) |
+| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +5.4 ps (+21.1 ps) | +16.6 ps (+44.9 ps) | +9.4 ps (+36.7 ps) | +6.1 ps (+40.5 ps) |
+| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +7.7 ps setup | +871.3 ps setup | +847.4 ps setup | +872.1 ps setup |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 180.5 to 223.2 ps, 42.7 ps | 466.2 ps, 88.3 ps | 450.8 ps, 84.8 ps | 451.6 ps, 87.8 ps |
+| SLVT share | at most 25 % a level | 13.0 % | 17.4 % | 0.8 % | 2.5 % | 0.9 % |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 0.39 %, VSS 0.30 % | VDD 2.07 %, VSS 2.23 % | VDD 1.96 %, VSS 2.12 % | VDD 2.06 %, VSS 2.23 % |
+| Power (workload, TT) | lower than release 1.0 | 29.9 mW | 28.0 mW | 487.5 mW with the tiles | 454.5 mW with the tiles | 454.4 mW with the tiles |
+| Placed cells | whole block at most 506,000 (estimate about 460,000) | 34,291 | 28,672 | 13,694; block 562,350 | 10,669; block 469,421 | 10,569; block 469,321 |
+| Hold buffers | | 6,548 | 910 | 5,488 | 3,236 | 3,157 |
+| Synthesized cells | | 24,587 | 24,587 | 2,745 | 2,745 | 2,745 |
+| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 57.0 % at start | same, 64.3 % placed | 706.726 x 198.910 um, channels 6.912 um | same | same |
+| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass | same | same |
+| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 2 chains of 2,232, along the clock tree | 16 chains of 4,523 to 4,524 | same, shifted in simulation | same, shifted in simulation |
+| Flat against model timing | within 10 ps, model never optimistic | | | within 8.6 ps but `scan_en` (11.4 ps); optimistic by up to 7.0 ps (missed) | within 10 ps but lanes' setup at SS (10.2 ps); optimistic by up to 10.2 ps (missed) | within 10 ps but one lane's setup at FF in shift (10.1 ps, the model pessimistic); optimistic by up to 6.5 ps (missed) |
 
 The clock figures come from the own clock scripts, the rest from the
 sign-off. The hold buffers are counted by `make tile-hold-breakdown` and
-`make top-hold-breakdown` (run hold-1), the placed cells by the sign-off's
+`make top-hold-breakdown` (runs hold-1 and release-7), the placed cells by the sign-off's
 placement check, without fill, taps and decaps, and the block counts sixteen
 tiles and the top.
 
 ## Closed and open
+
+Closed in release 1.2: the tile's timing models. The model writer does not
+take every arc of the kit's full adder from `CON` to `SN`, and its data-slew
+term comes out low, so some setup and hold arcs of the lanes were up to
+10.3 ps below the same checks timed directly. Each session of the view
+writer now times every data input's checks on the model's slew grid and
+raises the model to that timing (`flow/mlse_tile/model_arcs.tcl`,
+`scripts/model_arcs.py`; design review S11, run tile-models-2).
 
 Closed in release 1.1: hold buffers cut at their causes (run hold-1). The
 tile's chains are stitched again after the clock tree, leaf by leaf (design
@@ -73,30 +89,32 @@ top gives (design review S10, and `make input-arrivals`). The top's hold
 repair may take the kit's delay cells, which halved the buffers on `eq_data`.
 
 `signoff/pending` lists what is still open with its figure and cause. Only
-the flat timing target is: the lanes' setup at SS differs by up to 10.2 ps,
-and on a few hundred pins a check the model is the optimistic side, by up to
-10.2 ps on lanes (setup at SS), 6.5 ps on lanes in hold and 4.2 ps on slots.
-The model writer gives some check arcs 5 to 6 ps below the same path timed
-directly in the same session (runs tile-models-1 and hold-1).
+the flat timing target is: one lane's setup at FF in shift differs by
+10.1 ps (the model pessimistic), and on a few hundred pins a check the model
+is the optimistic side, by up to 6.5 ps on lanes in hold, 4.2 ps on slots in
+hold and 3.1 ps in setup. What remains comes from the tile's boundary nets:
+the top times a boundary net to the tile pin with the pin's capacitance
+lumped and the model goes on from the slew there, while flat timing times
+the top's wire and the tile's inner wire as one net; a lane that passes ten
+tiles gathers 0.6 ps a crossing (run tile-models-2).
 The flow's own timing reads paths that count from the reference register
 differently from the sign-off's timer (run flow-timing-1); for the top's
-`eq_*` inputs the top's repairs now launch them 15 ps later to cover it (run
+`eq_*` inputs the top's repairs launch them 15 ps later to cover it (run
 release-5). Mutant survivors on clock-gate enables and slot selects remain,
 and the top's are unproved (run mutants-2).
 
 ## Release
 
-`make signoff` ran from a clean clone of `7d68b78` with an empty build folder
-and `SIGNOFF_ARGS=--record` (run release-6): both levels to GDS, both whole
-sign-off runs, the own checks and the hand-off views, in 91 minutes.
-Every step passed except the flat timing check (the pending item), and both
-layouts came out identical to the trial layouts built before it (same DEF
-checksums). The two tries before it stopped on a name clash in the tile's
-netlist (release-4) and a 10.5 ps setup miss on the top's `eq_cfg` broadcast
-(release-5). With the record committed (`4f67789`), `signoff run --release`
-from a clean clone of that commit, after building both levels there again,
-gave SIGNOFF PASS at both levels: the tile with 27 checks and the top with
-29, the record checks included (run release-6).
+`make signoff` ran from a clean clone of `0d628ea` with an empty build folder
+and `SIGNOFF_ARGS=--record` (run release-7): both levels to GDS, both whole
+sign-off runs, the own checks and the hand-off views, in 98 minutes. Every step passed except the flat timing check (the pending item);
+the tile's layout came out identical to release 1.1's, and the top's to the
+trial top built before the run (same DEF checksums). With the record
+committed (`99b5f7a`), `signoff run --release` from a clean clone of that
+commit, after building both levels there again to identical DEFs, gave
+SIGNOFF PASS at both levels: the tile with 27 checks and the top with 29, the
+record checks included (run release-7). Release 1.1 (`4f67789`, run release-6) and release 1.0
+(`45edf7f`, run release-3) stay recorded in `runs/`.
 
 ## RTL freeze
 
