@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/ci.mk
 include tools/checks.mk
 include views.mk
+include eco/eco1.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
 .PHONY: constants constants-check

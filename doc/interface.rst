@@ -33,7 +33,22 @@ Blocks
 
 A block presented with ``eq_valid`` high at edge ``i`` leaves with
 ``fec_valid`` high after edge ``i+20``, when no reset intervenes. Decision ``i``
-is the state after symbol ``i``, coded 0 to 3 for the levels -3, -1, +1 and +3.
+is the state after symbol ``i``. It is coded as a level index, 0 to 3 for the
+levels -3, -1, +1 and +3, or from release 1.3 on in Gray code when an output
+mapping packet selects it (see below):
+
+=====  ===========  =========
+Level  Level index  Gray code
+=====  ===========  =========
+-3     00           00
+-1     01           01
++1     10           11
++3     11           10
+=====  ===========  =========
+
+In Gray code bit ``2i+1`` is the index's high bit and bit ``2i`` is the XOR of
+the index's two bits. The code of a block is the one in force at the edge at
+which the block was accepted.
 Decisions leave in the order of their blocks, one block a cycle, and the
 pattern of idle cycles at the output is that at the input.
 
@@ -59,6 +74,27 @@ Slots      Field
 60 to 95   ignored
 =========  ==============================================================
 
+Release 1.3 adds a second packet type, the output mapping packet, which
+selects the code of ``fec_data``:
+
+=========  ==============================================================
+Slots      Field
+=========  ==============================================================
+0 to 35    ignored
+36         mapping code: 0 for level indices, 1 for Gray code
+37 to 51   reserved, must be zero
+52         packet type, 6'b100110 for output mapping
+53         check: the XOR of the sixteen fields in slots 36 to 51, which
+           equals slot 36
+54 to 59   reserved, must be zero
+60 to 95   ignored
+=========  ==============================================================
+
+Slot 36 holds the whole 6-bit value 0 or 1. An output mapping packet with any
+other value there, a nonzero reserved slot or a wrong check is malformed and
+is dropped without effect, as is a packet of any other type. In release 1.2 the
+type 6'b100110 is malformed too.
+
 In ``t[a][b]`` the first index ``a`` is the previous symbol (the state) and the
 second index ``b`` is the current symbol, so ``t[a][b]`` is the expected sample
 when symbol ``b`` follows symbol ``a``. A packet whose type, check or reserved
@@ -69,6 +105,13 @@ written into every tile at edge ``p+2``. Every block accepted at edge ``p+1``
 or later uses the new levels, and every block accepted before ``p`` uses the
 old ones. A block accepted at edge ``i`` computes its branch metrics from the
 levels in force after edge ``i+1``.
+
+An output mapping packet follows the same rule. A well-formed one accepted at
+edge ``p`` sets the code of every block accepted at edge ``p+1`` or later, and
+every block accepted before ``p`` leaves in the code that was in force when it
+was accepted. The levels and the code are independent: a packet of one type
+leaves the other unchanged. Packets in consecutive cycles, of either type,
+take effect in their order. Reset selects level indices.
 
 Default levels
 ~~~~~~~~~~~~~~
@@ -104,6 +147,27 @@ two idle slots after a block           e(n) = argmin SM_n
 tied state metrics or candidates       the lower state wins
 =====================================  ======================================
 
+Release 1.3 adds these cases for the output mapping packet:
+
+=====================================  ======================================
+Case                                   Outcome
+=====================================  ======================================
+block at p-1, mapping packet at p      the block leaves in the old code
+mapping packet at p, blocks at p+1     both leave in the new code, in either
+and p+2                                direction of change
+mapping packet at p, levels packet     both take effect; blocks from p+2 on
+at p+1, or the other order             use the new levels and the new code
+mapping packets at p and p+1           the second wins for blocks from p+2 on
+mapping packet with a wrong check,     dropped; blocks keep the code before
+type, code value or nonzero reserved   it
+slot
+mapping packet, then reset at p+1 or   the packet is lost; blocks after the
+p+2                                    reset leave as level indices
+Gray selected, then reset with no      the first block accepted after the
+packet during it                       reset leaves as level indices
+mapping packet with eq_valid high      a block; the packet fields are ignored
+=====================================  ======================================
+
 Reset
 ~~~~~
 
@@ -118,7 +182,8 @@ j              the last edge with normal operation; a block presented here
                is accepted but never delivered
 j+1 onwards    internal reset: inputs ignored, fec_valid 0, all blocks and
                packets in flight dropped, state metrics and boundary
-               registers cleared, default levels loaded
+               registers cleared, default levels loaded, level indices
+               selected (release 1.3)
 =============  =============================================================
 
 Let ``rst_n`` rise between edges ``r-1`` and ``r``, meeting the

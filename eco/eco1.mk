@@ -1,0 +1,23 @@
+# Functional ECO 1: the patched copy of the sources
+
+ECO1_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO1_SRC = $(ECO1_ROOT)/build/mlse_top_eco1/src
+ECO1_PATCHES = $(sort $(wildcard $(ECO1_ROOT)/eco/eco1/*.patch))
+ECO1_FROZEN = $(wildcard $(ECO1_ROOT)/rtl/*.sv $(ECO1_ROOT)/tb/*.sv $(ECO1_ROOT)/model/*.py)
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO1_SRC)/patched
+
+# Copy the frozen sources, apply every patch, and write the vectors from the patched model
+$(ECO1_SRC)/patched: $(ECO1_FROZEN) $(ECO1_PATCHES)
+	@echo "eco1: patching a copy of the sources in $(ECO1_SRC)"
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_ROOT)/rtl $(ECO1_ROOT)/tb $(ECO1_ROOT)/model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$(basename $$patch)"; \
+	  patch --quiet --forward --batch -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	cd $(ECO1_SRC) && $(PYTHON) model/generate_cases.py --out tests/cases > generate_cases.log
+	touch $@
