@@ -131,3 +131,30 @@ endif
 	cd "$$(realpath $(TILE_EQCHECK_DIR))" && $(EQCHECK_EXE) --config in/job.yaml \
 	  || { status=$$?; echo "eqcheck: FAIL, exit $$status"; exit 1; }
 	@echo "eqcheck: PASS, $(NETLIST) equals the RTL"
+
+# Synthesis of the ECO's patched top, from the patched copy of the sources
+ECO1_SYNTH_DIR = $(SYNTH_ROOT)/build/mlse_top_eco1/synth
+ECO1_DESIGN = $(SYNTH_ROOT)/eco/eco1/design.json
+
+$(ECO1_SYNTH_DIR)/mlse_top.v: $(SYNTH_ROOT)/build/mlse_top_eco1/src/patched $(ECO1_DESIGN) $(SYNTH_ROOT)/tools/synth.tcl $(SYNTH_TOP_SDC)
+	@echo "synth: mlse_top of functional ECO 1"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN) > $(@D)/files.f
+	cd $(SYNTH_ROOT) && \
+	SYNTH_TOP=mlse_top \
+	SYNTH_OUT_DIR=$(@D) \
+	SYNTH_FILE_LIST=$(@D)/files.f \
+	SYNTH_DEFINES="" \
+	SYNTH_BLACKBOXES="mlse_tile" \
+	SYNTH_DONT_USE="$(SYNTH_TOP_DONT_USE)" \
+	SYNTH_SDC=$(SYNTH_TOP_SDC) \
+	SYNTH_SDC_READ_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_PERIOD=$(SYNTH_FALLBACK_PERIOD_PS) \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_EXE) $(SYNTH_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -E '^synth:|^Warning: no constraints|FLOW-04[02]' $(@D)/synth.log
+
+.PHONY: synth-top-eco1
+synth-top-eco1: $(ECO1_SYNTH_DIR)/mlse_top.v
