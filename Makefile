@@ -10,12 +10,14 @@ include tools/top.mk
 include tools/sim.mk
 include tools/ci.mk
 include tools/checks.mk
+include tools/eco1.mk
 include views.mk
 include eco/eco1.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
 .PHONY: constants constants-check
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top slvt-share views
+.PHONY: eco1-slvt-share
 
 help:
 	@echo "make cases      regenerate the testbench vectors from the model"
@@ -29,6 +31,8 @@ help:
 	@echo "make input-arrivals  the tile's earliest input changes in the top against its input delays"
 	@echo "make tile-hold-breakdown, top-hold-breakdown  hold buffers by repair step and class"
 	@echo "make synth-tile, synth-top, synth-counts, tile-place, top-place"
+	@echo "make eco1-reset-check, eco1-top-clock, eco1-slvt-share, eco1-scan-sim, eco1-input-arrivals,"
+	@echo "     eco1-flat-timing, eco1-views, eco1-views-check  the own checks on functional ECO 1's top"
 
 # Vectors from the reference model
 cases:
@@ -149,6 +153,11 @@ signoff-top:
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py
+
+# The same with functional ECO 1's routed top in place of the frozen one
+ECO1_TOP_DEF ?= build/mlse_top_eco1/flow/final.def
+eco1-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --def tile=build/mlse_tile/flow/final.def --def top=$(ECO1_TOP_DEF)
 
 # Hand-off views from the signed-off layouts, and the check that reads them back
 views: handoff-views
