@@ -21,3 +21,19 @@ $(ECO1_SRC)/patched: $(ECO1_FROZEN) $(ECO1_PATCHES)
 	done
 	cd $(ECO1_SRC) && $(PYTHON) model/generate_cases.py --out tests/cases > generate_cases.log
 	touch $@
+
+.PHONY: signoff-top-eco1 ci-function-eco1 frozen-defs
+
+# Sign-off of the ECO's top, beside the frozen top's
+signoff-top-eco1:
+	$(SIGNOFF) run signoff/mlse_top_eco1.toml -j 8 $(SIGNOFF_ARGS)
+
+# Function of the patched copy: sources, testbench, coverage and mutants
+ci-function-eco1: eco1-src
+	$(SIGNOFF) run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/eco1-function
+
+# The frozen layouts must be release 1.2's, byte for byte
+frozen-defs:
+	@cd $(ECO1_ROOT) && md5sum --check eco/eco1/frozen_defs.md5 || \
+	  { echo "frozen-defs: a frozen layout differs from release 1.2's"; exit 1; }
+	@echo "frozen-defs: the tile's and the top's DEFs are release 1.2's"

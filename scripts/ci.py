@@ -14,6 +14,7 @@ LOGS = ROOT / "build" / "ci"
 GROUPS = [
     ["ci-function-top"],
     ["ci-function-tile"],
+    ["ci-function-eco1"],
     ["checks", "ci-layout"],
 ]
 

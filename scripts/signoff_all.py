@@ -15,27 +15,39 @@ BUILD = [
     "layout-tile",
     "signoff-tile",
     "layout-top",
+    "layout-top-eco1",
 ]
 
 # Steps that run the sign-off command
-SIGNOFF_STEPS = {"signoff-tile", "signoff-top"}
+SIGNOFF_STEPS = {"signoff-tile", "signoff-top", "signoff-top-eco1"}
 
 # Judging steps all run, and each failure is counted.
+# The ECO's top is judged as the frozen top is, and its views are built beside.
 JUDGE = [
+    "frozen-defs",
     "signoff-top",
+    "signoff-top-eco1",
     "reset-check",
+    "eco1-reset-check",
     "constants-check",
     "tile-check",
     "tile-check-routed",
     "input-arrivals",
+    "eco1-input-arrivals",
     "tile-clock",
     "top-clock",
+    "eco1-top-clock",
     "slvt-share",
+    "eco1-slvt-share",
     "scan-sim-tile",
     "scan-sim-top",
+    "eco1-scan-sim",
     "flat-timing",
+    "eco1-flat-timing",
     "views",
     "views-check",
+    "eco1-views",
+    "eco1-views-check",
 ]
 
 

@@ -1,0 +1,2 @@
+e1226f89985ec09fe90a7ca1bc344fef  build/mlse_tile/flow/final.def
+5dbb58b087a2c569d40a0d89115f4605  build/mlse_top/flow/final.def
