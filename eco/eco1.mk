@@ -37,3 +37,13 @@ frozen-defs:
 	@cd $(ECO1_ROOT) && md5sum --check eco/eco1/frozen_defs.md5 || \
 	  { echo "frozen-defs: a frozen layout differs from release 1.2's"; exit 1; }
 	@echo "frozen-defs: the tile's and the top's DEFs are release 1.2's"
+
+# Routed top after the ECO, its added cells in red and registers in blue
+ECO1_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ECO1_ROOT)/build/mlse_tile/views/mlse_tile.lef
+
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON) scripts/eco_picture.py --start build/mlse_top/flow/final.def --final build/mlse_top_eco1/flow/final.def \
+	  $(foreach lef,$(ECO1_PICTURE_LEFS),--lef $(lef)) --out doc/images/mlse_top_eco1.png
