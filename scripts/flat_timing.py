@@ -21,7 +21,6 @@ TARGET_PS = 10.0
 # A model may be the optimistic side by table interpolation alone, which moved
 # paths that cross no tile logic (cfg_level) by up to 0.1 ps.
 OPTIMISM_PS = 0.5
-THREADS = 8
 TIMEOUT_S = 3600
 
 
@@ -100,14 +99,14 @@ def latest(level):
     return None
 
 
-def session(router, folder, name, environment):
+def session(router, folder, name, environment, threads):
     """Run one step of the timing script; return its exit code and seconds."""
     log = folder / f"{name}.log"
     started = time.monotonic()
     env = dict(os.environ, **environment)
     try:
         with open(log, "w") as handle:
-            code = subprocess.run([router, "-threads", str(THREADS), "-no_splash", "-exit",
+            code = subprocess.run([router, "-threads", str(threads), "-no_splash", "-exit",
                                    str(ROOT / "scripts" / "flat_timing.tcl")],
                                   stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=TIMEOUT_S).returncode
     except subprocess.TimeoutExpired:
@@ -171,7 +170,7 @@ def flat_checks(args, checks):
     tile_db = (args.tile_db or latest("mlse_tile"))
     views = args.views
     if views is None:
-        configuration = tomllib.loads((ROOT / "signoff" / "mlse_top.toml").read_text())
+        configuration = tomllib.loads(args.config.read_text())
         views = ROOT / configuration["vars"]["tile_views"]
     missing = [f"{label} database" for label, path in (("top", top_db), ("tile", tile_db)) if not path or not path.is_file()]
     missing += [str(views / f"mlse_tile_{corner}.lib") for corner in args.corners
@@ -196,7 +195,7 @@ def flat_checks(args, checks):
         code, _ = session(args.router, folder, f"prepare_{level}", {
             "FLAT_STEP": "prepare", "FLAT_DB": str(database), "FLAT_NETLIST": str(netlist), "FLAT_SPEF": str(spef),
             "FLAT_RCX_RULES": str(PLATFORM / "rcx_patterns.rules"), "FLAT_RC_SCRIPT": str(PLATFORM / "setRC.tcl"),
-            "FLAT_LIBS": kit_libraries("ss")})
+            "FLAT_LIBS": kit_libraries("ss")}, args.threads)
         log = (folder / f"prepare_{level}.log").read_text()
         ok = code == 0 and netlist.is_file() and spef.is_file()
         kind = re.search(r"^Parasitics: (.*) into", log, re.MULTILINE)
@@ -217,11 +216,12 @@ def flat_checks(args, checks):
             pin_table = folder / f"flat_pins_{mode}_{corner}.txt"
             model_code, _ = session(args.router, folder, f"model_{mode}_{corner}", dict(common, **{
                 "FLAT_STEP": "model", "FLAT_TOP_DB": str(top_db),
-                "FLAT_TILE_LIB": str((views / f"mlse_tile_{corner}.lib").resolve()), "FLAT_TABLE": str(model_table)}))
+                "FLAT_TILE_LIB": str((views / f"mlse_tile_{corner}.lib").resolve()), "FLAT_TABLE": str(model_table)}),
+                args.threads)
             flat_code, _ = session(args.router, folder, f"flat_{mode}_{corner}", dict(common, **{
                 "FLAT_STEP": "flat", "FLAT_TILE_NETLIST": str(inputs["tile"][0]), "FLAT_TOP_NETLIST": str(inputs["top"][0]),
                 "FLAT_TILE_SPEF": str(inputs["tile"][1]), "FLAT_MODEL_TABLE": str(model_table), "FLAT_TABLE": str(flat_table),
-                "FLAT_PIN_TABLE": str(pin_table)}))
+                "FLAT_PIN_TABLE": str(pin_table)}), args.threads)
 
             # Note a clock that reaches the tiles slower than the models were characterized for
             slew = re.search(r"^Tile clock pins: slew up to ([\d.]+) ps", (folder / f"model_{mode}_{corner}.log").read_text(),
@@ -294,12 +294,15 @@ def main():
     parser.add_argument("--tile-db", type=pathlib.Path, help="tile database that the views were written from "
                         "(default: its latest stage)")
     parser.add_argument("--views", type=pathlib.Path,
-                        help="folder of the tile's Liberty models (default: the top's sign-off configuration's)")
+                        help="folder of the tile's Liberty models (default: the sign-off configuration's)")
+    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "mlse_top.toml",
+                        help="sign-off configuration of the top, which names the tile's models")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"], choices=sorted(KIT_CORNERS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints" / "mlse_top.sdc")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "checks" / "flat_timing")
     parser.add_argument("--router", default=os.environ.get("PNR_EXE"), help="place-and-route executable (default: $PNR_EXE)")
+    parser.add_argument("--threads", type=int, default=8, help="threads of each timing session")
     args = parser.parse_args()
 
     checks = Checks()

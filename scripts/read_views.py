@@ -34,15 +34,24 @@ class Check:
         self.lines.append(line)
 
 
-def expected_views(modes, corners):
-    names = ["mlse_tile.gds", "mlse_tile.lef", "mlse_tile.v", "mlse_tile.pg.v",
-             "mlse_top.gds", "mlse_top.v", "mlse_top.pg.v"]
+def view(args, name):
+    """Path of a view; the tile's abstract, layout and models may lie in a folder of their own."""
+    return (args.tile_views if name.startswith("mlse_tile") else args.views) / name
+
+
+def expected_views(levels, modes, corners):
+    names = ["mlse_tile.gds", "mlse_tile.lef", "mlse_tile.v", "mlse_top.gds"]
+    names += [f"{level}.{kind}" for level in levels for kind in ("v", "pg.v") if f"{level}.{kind}" not in names]
     for corner in corners:
-        names += [f"mlse_tile_{corner}.spef", f"mlse_top_{corner}.spef"]
+        names += [f"{level}_{corner}.spef" for level in levels]
         for mode in modes:
             names += [f"mlse_tile_{mode}_{corner}.lib"]
-            names += [f"{level}_{mode}_{corner}.sdc" for level in LEVELS]
+            names += [f"{level}_{mode}_{corner}.sdc" for level in levels]
     return names
+
+
+def signoff_folder(args, level):
+    return args.signoff / args.signoff_names.get(level, level)
 
 
 def slack(text):
@@ -54,13 +63,13 @@ def slack(text):
 
 
 # GDS: top cell, extent, layers, and the tile inside the top
-def read_gds(check, views):
+def read_gds(check, args):
     import klayout.db as db
 
     check.write("GDS (KLayout)")
     layouts = {}
     for level in LEVELS:
-        path = views / f"{level}.gds"
+        path = view(args, f"{level}.gds")
         layout = db.Layout()
         try:
             layout.read(str(path))
@@ -115,7 +124,7 @@ def read_floorplan(check, views, args, gds_figures):
     check.write("Abstract in the top's floorplan (OpenROAD read_lef, read_def)")
     output = args.out / "floorplan.tsv"
     output.unlink(missing_ok=True)
-    environment = {"READ_LEF": " ".join(args.kit_lef + [str(views / "mlse_tile.lef")]),
+    environment = {"READ_LEF": " ".join(args.kit_lef + [str(view(args, "mlse_tile.lef"))]),
                    "READ_DEF": str(args.def_file), "READ_OUTPUT": str(output)}
     command = [args.timer, "-threads", str(args.threads), "-no_splash", "-exit", str(args.scripts / "read_views_floorplan.tcl")]
     code, seconds, written = run_session(command, environment, args.out / "floorplan.log", output)
@@ -153,7 +162,7 @@ def read_floorplan(check, views, args, gds_figures):
             check.fail(f"mlse_tile.lef is {master[3]} x {master[4]} um, mlse_tile.gds {width:.3f} x {height:.3f} um")
 
     # Hold the abstract's pins to the ports of the tile's netlist
-    ports = netlist_ports(views / "mlse_tile.v", "mlse_tile")
+    ports = netlist_ports(view(args, "mlse_tile.v"), "mlse_tile")
     if ports != signal_pins:
         check.fail(f"mlse_tile.lef and mlse_tile.v differ: only in the abstract {sorted(signal_pins - ports)[:5]}, "
                    f"only in the netlist {sorted(ports - signal_pins)[:5]}")
@@ -209,11 +218,11 @@ def def_tile_connections(path):
 
 
 # Netlists for chip LVS: every placed instance, each on both supplies
-def read_supply_netlists(check, views, signoff):
+def read_supply_netlists(check, args):
     check.write()
     check.write("Netlists with supplies (parsed)")
-    for level in LEVELS:
-        path = views / f"{level}.pg.v"
+    for level in args.levels:
+        path = view(args, f"{level}.pg.v")
         instances = 0
         unpowered = []
         text = path.read_text()
@@ -228,7 +237,7 @@ def read_supply_netlists(check, views, signoff):
             instances += 1
             if ".VDD(VDD)" not in statement or ".VSS(VSS)" not in statement:
                 unpowered.append(match.group(2))
-        placed = components(signoff / level / "layout" / "final.def")
+        placed = components(signoff_folder(args, level) / "layout" / "final.def")
         check.write(f"  {path.name}: {instances} instances, {len(unpowered)} without VDD and VSS, "
                     f"{placed} components in the sign-off's DEF")
         if unpowered:
@@ -254,14 +263,14 @@ def timing_session(args, views, level, mode, corner, kind):
     liberty = args.liberty[corner]
     lef = list(args.kit_lef)
     if level == "mlse_top":
-        liberty = liberty + [str(views / f"mlse_tile_{mode}_{corner}.lib")]
-        lef.append(str(views / "mlse_tile.lef"))
+        liberty = liberty + [str(view(args, f"mlse_tile_{mode}_{corner}.lib"))]
+        lef.append(str(view(args, "mlse_tile.lef")))
     standalone = kind == "standalone"
     environment = {
         "READ_LEVEL": level, "READ_MODE": mode, "READ_CORNER": corner,
         "READ_LEF": " ".join(lef), "READ_LIBERTY": " ".join(liberty),
-        "READ_NETLIST": str(views / f"{level}.v"), "READ_SPEF": str(views / f"{level}_{corner}.spef"),
-        "READ_SDC": str(views / f"{level}_{mode}_{corner}.sdc") if standalone else f"constraints/{level}.sdc",
+        "READ_NETLIST": str(view(args, f"{level}.v")), "READ_SPEF": str(view(args, f"{level}_{corner}.spef")),
+        "READ_SDC": str(view(args, f"{level}_{mode}_{corner}.sdc")) if standalone else f"constraints/{level}.sdc",
         "READ_SIGNOFF_SDC": "" if standalone else args.signoff_sdc, "READ_OUTPUT": str(output),
     }
     command = [args.timer, "-threads", str(args.threads), "-no_splash", "-exit", str(args.scripts / "read_views_timing.tcl")]
@@ -297,8 +306,8 @@ def difference(first, second):
     return abs(first - second)
 
 
-def signoff_figures(check, signoff, level):
-    path = signoff / level / "report.json"
+def signoff_figures(check, args, level):
+    path = signoff_folder(args, level) / "report.json"
     try:
         report = json.loads(path.read_text())
         return report["figures"], report.get("verdict", "?")
@@ -311,7 +320,7 @@ def read_timing(check, views, args):
     check.write()
     check.write(f"Timing ({args.timer}; slack in ps; stand-alone SDC against the project's SDC read as at sign-off)")
     (args.out / "timing").mkdir(parents=True, exist_ok=True)
-    jobs = [(level, mode, corner, kind) for level in LEVELS for mode in args.modes for corner in args.corners
+    jobs = [(level, mode, corner, kind) for level in args.levels for mode in args.modes for corner in args.corners
             for kind in ("standalone", "project")]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -330,8 +339,8 @@ def read_timing(check, views, args):
     summary = []
     positions_read = 0
     positions_wrong = 0
-    for level in LEVELS:
-        figures, verdict = signoff_figures(check, args.signoff, level)
+    for level in args.levels:
+        figures, verdict = signoff_figures(check, args, level)
         for mode in args.modes:
             for corner in args.corners:
                 standalone = results.get(f"{level}_{mode}_{corner}_standalone")
@@ -372,7 +381,7 @@ def read_timing(check, views, args):
                     if figures is not None and key in figures:
                         signed[side] = figures[key] * 1000.0
                     elif figures is not None:
-                        check.fail(f"{args.signoff / level / 'report.json'}: no figure {key}")
+                        check.fail(f"{signoff_folder(args, level) / 'report.json'}: no figure {key}")
                 cells = []
                 for side in ("setup", "hold"):
                     cells += [f"{standalone['worst'][side]:9.3f}", f"{project['worst'][side]:9.3f}",
@@ -398,7 +407,7 @@ def read_timing(check, views, args):
                             positions_wrong += 1
                             check.fail(f"{name}: tile_pos of {len(result['positions'])} tiles, not tied to the tile's number: {wrong[:4]}")
         if figures is not None:
-            check.write(f"  sign-off of {level}: {verdict}, report {args.signoff / level / 'report.json'}")
+            check.write(f"  sign-off of {level}: {verdict}, report {signoff_folder(args, level) / 'report.json'}")
     if summary:
         worst = max(summary, key=lambda row: max(abs(row["setup"] - row["setup_project"]), abs(row["hold"] - row["hold_project"]),
                                                  row["worst_pin_difference"]))
@@ -435,7 +444,11 @@ def describe_inputs(check, views, args):
     if not views.is_dir():
         check.fail(f"no folder {views}")
         return
-    for path in sorted(views.iterdir()):
+    paths = sorted(views.iterdir())
+    if args.tile_views != views:
+        paths += sorted(path for path in args.tile_views.iterdir()
+                        if path.name.startswith("mlse_tile") and path.name in expected_views([], args.modes, args.corners))
+    for path in paths:
         note = ""
         if path.suffix == ".sdc":
             lines = path.read_text().splitlines()[:4]
@@ -447,6 +460,10 @@ def describe_inputs(check, views, args):
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back")
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--tile-views", type=Path, help="folder of the tile's views (default: --views)")
+    parser.add_argument("--levels", default=" ".join(LEVELS), help="levels whose netlists, parasitics and SDC are read")
+    parser.add_argument("--signoff-name", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off folder of a level, when not named as the level")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
@@ -461,6 +478,11 @@ def main():
     args.modes = args.modes.split()
     args.corners = args.corners.split()
     args.layouts = args.layouts.split()
+    args.levels = args.levels.split()
+    if not args.levels or set(args.levels) - set(LEVELS):
+        parser.error(f"--levels takes some of {' '.join(LEVELS)}")
+    args.tile_views = args.tile_views or args.views
+    args.signoff_names = dict(item.split("=", 1) for item in args.signoff_name)
     args.scripts = Path(__file__).resolve().parent
     args.kit_lef = os.environ.get("VIEWS_KIT_LEF", "").split()
     args.liberty = {corner: os.environ.get(f"VIEWS_LIBERTY_{corner}", "").split() for corner in args.corners}
@@ -471,8 +493,8 @@ def main():
     describe_inputs(check, args.views, args)
 
     # Stop on any missing view or input
-    missing = [name for name in expected_views(args.modes, args.corners) if not (args.views / name).is_file()
-               or (args.views / name).stat().st_size == 0]
+    missing = [str(view(args, name)) for name in expected_views(args.levels, args.modes, args.corners)
+               if not view(args, name).is_file() or view(args, name).stat().st_size == 0]
     missing += [path for path in args.kit_lef + [str(args.def_file), args.signoff_sdc]
                 if not Path(path).is_file()]
     missing += [path for corner in args.corners for path in args.liberty[corner] if not Path(path).is_file()]
@@ -483,10 +505,10 @@ def main():
     if not missing:
         gds_figures = {}
         steps = [
-            ("reading the GDS files", lambda: gds_figures.update(read_gds(check, args.views))),
+            ("reading the GDS files", lambda: gds_figures.update(read_gds(check, args))),
             ("reading the abstract into the top's floorplan", lambda: read_floorplan(check, args.views, args, gds_figures)),
-            ("reading the netlists with supplies", lambda: read_supply_netlists(check, args.views, args.signoff)),
-            (f"timing {len(LEVELS) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time",
+            ("reading the netlists with supplies", lambda: read_supply_netlists(check, args)),
+            (f"timing {len(args.levels) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time",
              lambda: (args.out / "timing.json").write_text(json.dumps(read_timing(check, args.views, args), indent=1) + "\n")),
         ]
         for title, step in steps:

@@ -18,7 +18,6 @@ FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 EXPECTED_CHAINS = {"tile": 2, "top": 16}
 PLAIN_FLOPS = {"tile": 0, "top": 2}
 STAGES = ["6_final.odb", "5_route.odb", "3_place.odb"]
-THREADS = 8
 
 
 class Stop(Exception):
@@ -441,6 +440,8 @@ def run(command, log, cwd=None):
 
 
 def write_netlist(router, database, netlist, folder):
+    if not database.is_file():
+        raise Stop(f"no database {database}")
     script = folder / f"{netlist.stem}_write.tcl"
     script.write_text(f"read_db {{{database}}}\nwrite_verilog {{{netlist}}}\n")
     code, seconds = run([router, "-threads", "4", "-no_splash", "-exit", str(script)], folder / f"{netlist.stem}_write.log")
@@ -561,6 +562,7 @@ def scan_checks(args, checks, folder):
     expected = EXPECTED_CHAINS[args.level]
     checks.check("chain count", chains == expected, f"{chains} scan inputs, {expected} expected")
     lengths = {}
+    polarities = {}
     for chain in range(chains):
         end, flops, inversions, error = tracer.trace(level_module, ("scan_in", chain))
         ok = error is None and end == ("scan_out", chain) and flops > 0
@@ -572,6 +574,7 @@ def scan_checks(args, checks, folder):
         checks.check(f"chain {chain} structure", ok, detail)
         if ok:
             lengths[chain] = flops
+            polarities[chain] = "inverted" if inversions % 2 else "true"
     scan, other = tracer.scan_flops(level_module)
     on_chains = sum(lengths.values())
     checks.check("flops on chains", on_chains == scan and scan > 0, f"{on_chains} of {scan} scan flops on the chains")
@@ -587,7 +590,7 @@ def scan_checks(args, checks, folder):
     sim_folder.mkdir(exist_ok=True)
     models = cell_models(masters, cells, libraries, folder)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique", "-j", str(THREADS),
+               "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.threads),
                "--top-module", "scan_shift_tb", "--Mdir", str(sim_folder), "-o", "scan_shift_tb"]
     if args.level == "top":
         command.append("+define+SCAN_TOP")
@@ -616,6 +619,16 @@ def scan_checks(args, checks, folder):
         checks.check("simulation end", False, f"the run stopped early (exit {code})")
     print(f"Chain lengths: {', '.join(str(lengths.get(chain, '-')) for chain in range(chains))}")
 
+    # Give the chain table for the test program
+    table = folder / "chains.tsv"
+    lines = ["chain\tlength\toutput"]
+    lines += [f"{chain}\t{lengths[chain]}\t{polarities[chain]}" for chain in sorted(lengths)]
+    table.write_text("\n".join(lines) + "\n")
+    print(f"Chain table, written to {table}:")
+    print(f"  {'chain':>5}  {'length':>6}  output")
+    for chain in sorted(lengths):
+        print(f"  {chain:>5}  {lengths[chain]:>6}  {polarities[chain]}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -627,6 +640,7 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, help="work folder (default: build/checks/scan_LEVEL)")
     parser.add_argument("--router", default=os.environ.get("PNR_EXE"), help="place-and-route executable (default: $PNR_EXE)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=8, help="threads of the simulation build")
     args = parser.parse_args()
 
     checks = Checks()

@@ -188,6 +188,38 @@ if {[llength $tile_pins] != $tile_count} {
   fail "[expr {$tile_count - [llength $tile_pins]}] tiles get no clock"
 }
 
+# Require every flop of the named groups among the flops timed
+# A flop that the tree missed would otherwise drop out of the figures unseen.
+set timed_flops [dict create]
+foreach pin $flop_pins {
+  dict set timed_flops [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] 1
+}
+set required_lines {}
+foreach pattern [setting CLOCK_REQUIRED_FLOPS " "] {
+  set present 0
+  set untimed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {\\ ""} [$inst getName]]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || ![string match $pattern $name]} {
+      continue
+    }
+    incr present
+    if {![dict exists $timed_flops $name]} {
+      lappend untimed $name
+    }
+  }
+  set line "[expr {$present - [llength $untimed]}] of $present flops $pattern timed"
+  puts "TOP CLOCK: $line"
+  lappend required_lines $line
+  if {$present == 0} {
+    fail "no flop $pattern in $layout"
+  }
+  if {[llength $untimed] > 0} {
+    fail "[llength $untimed] flops $pattern not timed, such as [lindex $untimed 0]"
+  }
+}
+
 # Port registers of the equalizer and the FEC
 set clock_pin_of [dict create]
 foreach pin $flop_pins {
@@ -243,6 +275,9 @@ if {$judged} {
   puts $out "Limits: insertion at most $insertion_limit ps, skew at most $skew_limit ps, over the top's flops and every tile register"
 } else {
   puts $out "Reported only: the targets stand at $judged_corner"
+}
+foreach line $required_lines {
+  puts $out "Required: $line"
 }
 set misses {}
 
