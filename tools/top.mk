@@ -100,6 +100,22 @@ top-clock:
 	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner || exit 1; \
 	done
 
+# The same on the routed top of functional ECO 1, in its own flow folder
+# Its new flops must all be among the flops timed.
+TOP_ECO1_WORK = $(TOP_PROJECT)/build/mlse_top_eco1/flow
+TOP_ECO1_NEW_FLOPS = gray_stage* u_config.map_gray*
+.PHONY: eco1-top-clock
+eco1-top-clock: TOP_WORK = $(TOP_ECO1_WORK)
+eco1-top-clock: TOP_NETLIST = $(TOP_PROJECT)/build/mlse_top_eco1/synth/mlse_top.v
+eco1-top-clock:
+	@test -s $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb || { echo "TOP CLOCK: FAIL, no layout $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb"; exit 1; }
+	mkdir -p $(TOP_REPORTS)
+	for corner in $(TOP_CLOCK_CORNERS); do \
+	  CLOCK_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(TOP_SDC)) CLOCK_CORNERS=$$corner \
+	  CLOCK_REQUIRED_FLOPS="$(TOP_ECO1_NEW_FLOPS)" CLOCK_REPORT=$(TOP_REPORTS)/clock_$(TOP_CLOCK_STAGE)_$$corner.rpt \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner || exit 1; \
+	done
+
 top-clean:
 	rm -rf $(TOP_WORK)
 
