@@ -4,6 +4,7 @@ VIEWS_MK := $(lastword $(MAKEFILE_LIST))
 VIEWS ?= build/views
 VIEWS_CHECK ?= build/views-check
 VIEWS_LOGS ?= build/views-logs
+VIEWS_TILE_VIEWS ?= $(VIEWS)
 VIEWS_JOBS ?= 2
 VIEWS_THREADS ?= 4
 
@@ -22,6 +23,10 @@ VIEWS_CHECK_CORNERS ?= ss tt ff
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # Signed-off layouts and their sign-off exports
+# A run for one level alone names it in VIEWS_LEVELS; the top's sign-off may
+# stand under another name, as a functional ECO's does.
+VIEWS_LEVELS ?= mlse_tile mlse_top
+VIEWS_TOP_NAME ?= mlse_top
 VIEWS_TILE_INPUTS ?= build/mlse_tile/views-top
 VIEWS_SIGNOFF ?= build/signoff
 VIEWS_TOP_GDS ?= build/mlse_top/flow/final.gds
@@ -29,9 +34,10 @@ VIEWS_TILE_DEF ?= build/mlse_tile/flow/final.def
 VIEWS_TOP_DEF ?= build/mlse_top/flow/final.def
 VIEWS_LAYOUTS ?= $(foreach level,mlse_tile mlse_top,build/$(level)/flow/results/asap7/$(level)/base/6_final.odb)
 tile_liberty_input = $(VIEWS_TILE_INPUTS)/mlse_tile_$(2)_$(1).lib
-signoff_db = $(VIEWS_SIGNOFF)/$(1)/layout/final.odb
-signoff_netlist = $(VIEWS_SIGNOFF)/$(1)/layout/final.v
-signoff_spef = $(VIEWS_SIGNOFF)/$(1)/parasitics/$(call upper,$(2)).spef
+signoff_name = $(if $(filter mlse_top,$(1)),$(VIEWS_TOP_NAME),$(1))
+signoff_db = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/layout/final.odb
+signoff_netlist = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/layout/final.v
+signoff_spef = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/parasitics/$(call upper,$(2)).spef
 
 # Kit libraries and abstracts, as the flow and the sign-off read them
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -41,18 +47,18 @@ kit_liberty = $(foreach vt,R L SL,$(foreach name,AO_$(vt)VT_$(1)_nldm_211120.lib
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(name)))
 
 # Views of both levels
-VIEWS_SDCS = $(foreach level,mlse_tile mlse_top,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(level)_$(mode)_$(corner).sdc)))
+VIEWS_SDCS = $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(level)_$(mode)_$(corner).sdc)))
 VIEWS_TILE = $(addprefix $(VIEWS)/mlse_tile,.gds .lef .v .pg.v) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/mlse_tile_$(mode)_$(corner).lib)) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/mlse_tile_$(corner).spef)
 VIEWS_TOP = $(addprefix $(VIEWS)/mlse_top,.gds .v .pg.v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/mlse_top_$(corner).spef)
-VIEWS_ALL = $(VIEWS_TILE) $(VIEWS_TOP) $(VIEWS_SDCS)
+VIEWS_ALL = $(if $(filter mlse_tile,$(VIEWS_LEVELS)),$(VIEWS_TILE)) $(if $(filter mlse_top,$(VIEWS_LEVELS)),$(VIEWS_TOP)) $(VIEWS_SDCS)
 
 VIEWS_INPUTS = $(VIEWS_TILE_INPUTS)/mlse_tile.gds $(VIEWS_TILE_INPUTS)/mlse_tile.lef \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call tile_liberty_input,$(mode),$(corner)))) \
   $(VIEWS_TOP_GDS) $(VIEWS_TILE_DEF) $(VIEWS_TOP_DEF) \
-  $(foreach level,mlse_tile mlse_top,$(call signoff_db,$(level)) $(call signoff_netlist,$(level)) \
+  $(foreach level,$(VIEWS_LEVELS),$(call signoff_db,$(level)) $(call signoff_netlist,$(level)) \
     $(foreach corner,$(VIEWS_CORNERS),$(call signoff_spef,$(level),$(corner)))) \
   $(VIEWS_SIGNOFF_SDC) $(KIT_LEF) $(foreach corner,$(VIEWS_CORNERS),$(call kit_liberty,$(call upper,$(corner))))
 
@@ -72,10 +78,27 @@ views-check:
 	@echo "views-check: reading $(VIEWS) back into $(VIEWS_CHECK)"
 	@VIEWS_KIT_LEF="$(KIT_LEF)" $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(call kit_liberty,$(call upper,$(corner)))") \
 	  $(VIEWS_PYTHON) scripts/read_views.py --views $(VIEWS) --out $(VIEWS_CHECK) \
-	    --def $(VIEWS_SIGNOFF)/mlse_top/layout/final.def --signoff $(VIEWS_SIGNOFF) --signoff-sdc $(VIEWS_SIGNOFF_SDC) \
+	    --tile-views $(VIEWS_TILE_VIEWS) --levels "$(VIEWS_LEVELS)" --signoff-name mlse_top=$(VIEWS_TOP_NAME) \
+	    --def $(VIEWS_SIGNOFF)/$(VIEWS_TOP_NAME)/layout/final.def --signoff $(VIEWS_SIGNOFF) --signoff-sdc $(VIEWS_SIGNOFF_SDC) \
 	    --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CHECK_CORNERS)" \
 	    --timer $(VIEWS_TIMER) --jobs $(VIEWS_JOBS) --threads $(VIEWS_THREADS) \
-	    --layouts "$(VIEWS_LAYOUTS) $(foreach level,mlse_tile mlse_top,$(call signoff_db,$(level)))"
+	    --layouts "$(VIEWS_LAYOUTS) $(foreach level,$(VIEWS_LEVELS),$(call signoff_db,$(level)))"
+
+# Views of functional ECO 1's routed top, beside the frozen views
+# The ECO leaves the tile as it is, so only the top's views are written, and
+# the check reads the tile's views from the frozen folder.
+ECO1_VIEWS ?= build/views-mlse_top_eco1
+ECO1_VIEWS_SETTINGS = VIEWS=$(ECO1_VIEWS) VIEWS_CHECK=build/views-check-mlse_top_eco1 VIEWS_LOGS=build/views-logs-mlse_top_eco1 \
+  VIEWS_LEVELS=mlse_top VIEWS_TOP_NAME=mlse_top_eco1 VIEWS_TILE_VIEWS=$(VIEWS) \
+  VIEWS_TOP_GDS=build/mlse_top_eco1/flow/final.gds VIEWS_TOP_DEF=build/mlse_top_eco1/flow/final.def \
+  VIEWS_LAYOUTS=build/mlse_top_eco1/flow/results/asap7/mlse_top/base/6_final.odb
+
+.PHONY: eco1-views eco1-views-check
+eco1-views:
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) $(ECO1_VIEWS_SETTINGS) handoff-views
+
+eco1-views-check:
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) $(ECO1_VIEWS_SETTINGS) views-check
 
 else
 
@@ -94,7 +117,7 @@ views-inputs:
 	done; \
 	if [ $$missing -ne 0 ]; then echo "views: FAILED, inputs missing"; exit 1; fi
 	@stale=0; \
-	$(call not_older,$(call signoff_db,mlse_tile),$(VIEWS_TILE_DEF),so the tile's sign-off is not of its layout) \
+	$(if $(filter mlse_tile,$(VIEWS_LEVELS)),$(call not_older,$(call signoff_db,mlse_tile),$(VIEWS_TILE_DEF),so the tile's sign-off is not of its layout)) \
 	$(call not_older,$(call signoff_db,mlse_top),$(VIEWS_TOP_DEF),so the top's sign-off is not of its layout) \
 	$(call not_older,$(call signoff_db,mlse_top),$(VIEWS_TOP_GDS),so the top's sign-off is not of its GDS) \
 	$(foreach file,$(filter $(VIEWS_TILE_INPUTS)/%,$(VIEWS_INPUTS)),$(call not_older,$(file),$(VIEWS_TILE_DEF),so it is not of the tile's layout)) \
@@ -130,14 +153,14 @@ $(VIEWS)/$(1).pg.v: $(call signoff_db,$(1)) scripts/handoff_netlist.tcl
 	  || { rm -f $$@; tail -n 20 $(VIEWS_LOGS)/$(1).pg.log; echo "views: FAILED, log $(VIEWS_LOGS)/$(1).pg.log"; exit 1; }
 
 endef
-$(foreach level,mlse_tile mlse_top,$(eval $(call level_rule,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call level_rule,$(level))))
 
 define spef_rule
 $(VIEWS)/$(1)_$(2).spef: $(call signoff_spef,$(1),$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(foreach level,mlse_tile mlse_top,$(foreach corner,$(VIEWS_CORNERS),$(eval $(call spef_rule,$(level),$(corner)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call spef_rule,$(level),$(corner)))))
 
 # Write each level's constraints for each mode and corner, one corner a session
 # The top's session links the tile's model of the same mode and corner.
@@ -153,7 +176,7 @@ $(VIEWS)/$(1)_$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(wildcard constraints/$(1)
 	  || { rm -f $$@; tail -n 20 $(VIEWS_LOGS)/$$(@F).log; echo "views: FAILED, log $(VIEWS_LOGS)/$$(@F).log"; exit 1; }
 	@grep "^handoff_sdc:" $(VIEWS_LOGS)/$$(@F).log
 endef
-$(foreach level,mlse_tile mlse_top,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call sdc_rule,$(level),$(mode),$(corner))))))
 
 endif
