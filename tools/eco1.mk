@@ -59,3 +59,60 @@ layout-top-eco1:
 	$(MAKE) --no-print-directory eco1-insert
 	$(MAKE) --no-print-directory eco1-repair
 	$(MAKE) --no-print-directory eco1-finish
+
+# Equivalence of the ECO's final netlist with the patched RTL
+# As for the tile with scan: scan_en is held at 0 and scan_out leaves both
+# designs. The tiles are black boxes compared at their pins; their scan_in
+# pins are tied to 0 in both, because the stitch feeds each tile's second
+# chain from the top's flops where the RTL feeds it from the tile's first.
+ECO1_EQCHECK_DIR = $(ECO1_PROJECT)/build/mlse_top_eco1/eqcheck
+ECO1_SYNTH = $(ECO1_PROJECT)/build/mlse_top_eco1/synth
+ECO1_FINAL_NETLIST = $(ECO1_RESULTS)/6_final.v
+ECO1_RVT_LIBS = $(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*))
+
+.PHONY: equivalence-top-eco1
+equivalence-top-eco1:
+	@echo "eqcheck: $(ECO1_FINAL_NETLIST) against the patched RTL"
+	@test -f "$(ECO1_FINAL_NETLIST)" || { echo "eqcheck: no netlist $(ECO1_FINAL_NETLIST)"; exit 1; }
+	rm -rf $(ECO1_EQCHECK_DIR)
+	mkdir -p $(ECO1_EQCHECK_DIR)/in
+	cp -r $(ECO1_SYNTH)/stages $(ECO1_EQCHECK_DIR)/in/stages
+	cd $(ECO1_PROJECT) && $(SYNTH_EXE) ref --top mlse_top --threads $(TOOL_THREADS) \
+	  $(addprefix --lib ,$(ASAP7_SS_LVT_LIBS)) --blackbox mlse_tile \
+	  --remove-port scan_out \
+	  --findings $(ECO1_EQCHECK_DIR)/findings.txt \
+	  -o $(ECO1_EQCHECK_DIR)/reference.v \
+	  -f $(ECO1_SYNTH)/files.f
+	cp $(ECO1_EQCHECK_DIR)/reference.v.boxes $(ECO1_EQCHECK_DIR)/in/mlse_top.ref.v.boxes
+	$(PYTHON) $(ECO1_PROJECT)/tools/tie_box_pins.py --master mlse_tile --tie "scan_in=2'b00" \
+	  $(ECO1_EQCHECK_DIR)/reference.v $(ECO1_EQCHECK_DIR)/in/mlse_top.ref.v
+	$(PYTHON) $(ECO1_PROJECT)/tools/remove_ports.py --top mlse_top --port scan_out \
+	  $(ECO1_FINAL_NETLIST) $(ECO1_EQCHECK_DIR)/netlist.v
+	$(PYTHON) $(ECO1_PROJECT)/tools/tie_box_pins.py --master mlse_tile --tie "scan_in=2'b00" \
+	  $(ECO1_EQCHECK_DIR)/netlist.v $(ECO1_EQCHECK_DIR)/in/mlse_top.v
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(ECO1_EQCHECK_DIR)/findings.txt; then \
+	  echo "eqcheck: note, the reference holds values that the RTL leaves open:"; \
+	  grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(ECO1_EQCHECK_DIR)/findings.txt; \
+	fi
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/mlse_top.ref.v', 'in/mlse_top.ref.v.boxes']"; \
+	  echo "  - ['in/mlse_top.v', 'in/mlse_top.ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'mlse_top'"; \
+	  echo "verilog_design2_top: 'mlse_top'"; \
+	  libs=$$(printf "'%s', " $(ASAP7_SS_NETLIST_LIBS) $(ECO1_RVT_LIBS)); \
+	  echo "liberty_files: [$${libs%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $(EQCHECK_GOLDEN_X)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(ECO1_EQCHECK_DIR)/in/job.yaml
+	cd "$$(realpath $(ECO1_EQCHECK_DIR))" && $(EQCHECK_EXE) --config in/job.yaml \
+	  || { status=$$?; echo "eqcheck: FAIL, exit $$status"; exit 1; }
+	@echo "eqcheck: PASS, $(ECO1_FINAL_NETLIST) equals the patched RTL"
