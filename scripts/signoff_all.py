@@ -27,6 +27,7 @@ JUDGE = [
     "frozen-defs",
     "signoff-top",
     "signoff-top-eco1",
+    "equivalence-top-eco1",
     "reset-check",
     "eco1-reset-check",
     "constants-check",
