@@ -267,6 +267,7 @@ foreach inst $new_insts {
 }
 
 # Legalize the new cells alone
+set second_status {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
     $inst setPlacementStatus LOCKED
@@ -296,10 +297,14 @@ foreach inst $new_insts {
 puts "eco: $far new cells placed over 10 um from their mean place"
 puts [format "eco: new cells legalized, at most %.1f um from their mean place" [expr {$moved / double($dbu)}]]
 
-# Clock the new registers from the nearest register on an ungated clock net
+# Clock the new registers from a copy of the nearest ungated leaf buffer
 # A clock net is ungated when the path back to the clock port passes only
 # buffers and inverters (review finding E1: no clock gate may hold a new
-# register in reset or between valid blocks).
+# register in reset or between valid blocks). Hung on that leaf itself, the
+# seventeen new flops beside the valid pipeline slowed its buffer by 20 ps and
+# cost the internal reset's launch into the tiles 34 ps of setup, so each
+# group of new flops gets a copy of its leaf's buffer, fed from the same
+# branch and placed among them.
 proc ungated {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -311,7 +316,7 @@ proc ungated {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -361,13 +366,59 @@ foreach inst $new_insts {
     lappend new_registers $inst
   }
 }
+
+# Group the new flops by the leaf net of their nearest ungated neighbour
+set groups {}
 foreach inst $new_registers {
   set neighbour [nearest $inst $ungated_registers]
-  set clock_net [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
-  dict set touched_nets [$clock_net getName] 1
-  puts [format "eco: %s clocked from %s beside %s, %.1f um away" [$inst getName] [$clock_net getName] \
-    [$neighbour getName] [expr {[distance [centre $inst] [centre $neighbour]] / double($dbu)}]]
+  dict lappend groups [[[$neighbour findITerm CLK] getNet] getName] $inst
+}
+
+# Copy each leaf's buffer into the middle of its group and legalize the copies
+set copies {}
+foreach leaf_name [dict keys $groups] {
+  set leaf [$block findNet $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set branch [[$driver findITerm A] getNet]
+  set members [dict get $groups $leaf_name]
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco1_clock_[llength $copies]"]
+  set net [odb::dbNet_create $block "eco1_clock_net_[llength $copies]"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $branch
+  [$copy findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    [$inst findITerm CLK] connect $net
+  }
+  $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $copy setPlacementStatus PLACED
+  lappend copies $copy
+  lappend new_insts $copy
+  dict set touched_nets [$branch getName] 1
+  dict set touched_nets [$net getName] 1
+  puts [format "eco: %d new flops on %s, a copy of %s (%s) on %s, which drives %s" [llength $members] \
+    [$net getName] [$driver getName] [[$driver getMaster] getName] [$branch getName] $leaf_name]
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $copies $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
+    dict set second_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $second_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $second_status [$inst getName]]
+  }
 }
 
 # Stitch each new register into a chain ahead of the nearest top scan flop
