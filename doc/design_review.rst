@@ -14,6 +14,9 @@ routed top showed S8, which changed the order of the scan chains. The hold
 buffers of release 1.0 showed S9 and S10, which changed the chains' order in
 the tile and the tile's minimum input delays. The flat timing of release 1.1
 showed S11, which changed how the tile's timing models are written.
+Functional ECO 1, the output mapping packet of release 1.3, was reviewed in the
+same way before its RTL was written, which gave E1 to E5, and its first layout
+showed E6.
 
 Findings
 --------
@@ -353,6 +356,70 @@ decision of every block with the reference model.
      - Flat against hierarchical timing on the release layouts, and the
        check's own failure on a changed timing table (runs tile-models-2 and
        release-7).
+
+   * - E1
+     - The ECO's plan hung the new flops on existing clock-gate leaves. With
+       the code register behind the decoder's gate (enable
+       ``packet_valid``), a Gray packet at edge 100 and a reset from edge 200
+       to 260 with no packet during it, the register is never clocked in
+       reset and keeps Gray, so the first block after reset (edge 263) leaves
+       Gray where reset must give level indices. The valid stages have no top
+       gate either.
+     - serious
+     - The code register (load mux and synchronous reset) and every code
+       stage are clocked from the ungated clock, as the valid bits are. The
+       ECO hangs each new flop on the clock net of the nearest flop whose
+       clock passes no gate (Interface, Reset).
+     - Testbench case ``mapping_reset``, the four-state reset check of the
+       patched RTL, and the ECO's equivalence (sign-off and the equivalence
+       checker on the final netlist).
+   * - E2
+     - "One register copy for each slice" added a pipeline stage. With a
+       packet at p, block p+1 is captured at edge p+21 from a copy that took
+       slot p's code at edge p+20, so it leaves as level indices, and with
+       copies on the far slices only it leaves half mapped.
+     - serious
+     - A copy must be a second stage 19 fed from stage 18, or none. The code
+       travels with ``deliver``, and the last stage feeds all sixteen slices
+       in the same cycle through repeaters.
+     - Testbench case ``mapping``: a mapping packet at p with blocks at p-1,
+       p+1 and p+2, in both directions of change, every decision checked.
+   * - E3
+     - The ECO's cell estimate was low. The map is two cells a decision
+       (192), with about 20 code flops, 30 decode gates for the zero fields
+       and 20 repeaters, so about 300 cells, not 150.
+     - minor
+     - The plan states about 300. The target of at most 500 added cells
+       stands.
+     - ``cells_added`` of the ECO's sign-off.
+   * - E4
+     - Scan chain lengths and output polarity change. A chip test built from
+       release 1.2's chain table (4,523 inverted, 4,524 true) sees the wrong
+       length or polarity on the chains that take the new flops.
+     - minor
+     - The integration notes give the chain table of release 1.3.
+     - The scan shift simulation of every chain on the ECO's layout.
+   * - E5
+     - Test vectors are locked. Vectors with mapping packets in the frozen
+       case folder break the lock, and run on the frozen RTL they fail its
+       testbench, whose decoder drops type 6'b100110.
+     - minor
+     - The RTL, model, vector and testbench changes are patches applied to a
+       copy of the sources, and the vectors of the copy are written there by
+       the patched model.
+     - The lock check, and the frozen top's testbench passing beside the
+       ECO's in the same sign-off run.
+   * - E6
+     - The routed top delays the tile outputs into their output registers
+       with hold buffers. A cone that reads a decision at the tile pin loses
+       that delay. In a trial of the ECO that
+       took every cone input at its source, the first extraction gave
+       -274 ps of setup and the repair added 476 cells, 775 in all.
+     - major
+     - A cone input that an existing register already reads through
+       repeaters is taken where the nearest such register reads it, behind
+       the hold buffers. The ECO then adds 421 cells.
+     - ``cells_added`` and hold slack of the ECO's sign-off (run eco1-1).
 
 Status of the covers
 --------------------
