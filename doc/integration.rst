@@ -6,7 +6,8 @@ sixteen copies of one hardened tile, ``mlse_tile``, in a row. You place the top
 once for each lane, between the lane's feed-forward equalizer to the north and
 its FEC decoder to the south. The ports and their cycle-by-cycle behaviour are
 on the Interface page. The measured figures in these notes come from the
-routed layouts of the release run of release 1.1 (release-6).
+routed layouts of the release run of release 1.1 (release-6), and those of
+release 1.3's output mapping from its release run (release-8).
 
 Hand-off views
 --------------
@@ -382,6 +383,57 @@ synchronizer stages, which are on no chain, hold the released state at every
 capture. A pattern can then assert the internal reset through the value that
 it loads into the internal reset register. With ``rst_n`` low the synchronizer
 is cleared, and the internal reset register captures an asserted reset.
+
+Release 1.3: output mapping
+---------------------------
+
+Release 1.3 is functional ECO 1 on release 1.2's routed top. It adds one
+configuration packet, the output mapping packet, which selects whether
+``fec_data`` carries level indices, as before, or Gray code. The packet's
+format, its timing and the cases in which packets meet are on the Interface
+page (Configuration packets). Reset selects level indices, so a FEC decoder
+that never sends the packet sees exactly release 1.2's function. No port, pin,
+outline or tile changes, and the tile's views are release 1.2's.
+
+The hand-off top of release 1.3 is the ECO's:
+
+=======================================  =======================================
+View                                     Contents
+=======================================  =======================================
+``build/views-mlse_top_eco1/``           the ECO's top: GDS, routed netlists
+                                         with and without supplies, SPEF at
+                                         each corner and stand-alone
+                                         constraints, named as for the frozen
+                                         top
+``build/views/``                         the tile's views, and release 1.2's
+                                         top, which still builds unchanged
+=======================================  =======================================
+
+``make signoff`` builds both tops, so either can be taken, but only the ECO's
+decodes the mapping packet. Use the ECO's netlist for the chip's LVS and
+simulation with the ECO's GDS.
+
+The ECO adds 20 flops to the top's share of the chains: the code register and
+19 code stages. Each went in ahead of the nearest top scan flop, and all went
+into the shares of chains 7 and 8, in the middle of the row. Every chain keeps
+its output polarity, because each of the two takes an even number. The chain
+table of release 1.3, as the scan shift simulation measured it on the ECO's
+layout of the release run:
+
+=================================  =========  ======  ==================
+Chain                              Top flops  Length  Inversions, output
+=================================  =========  ======  ==================
+tile chains 0 and 1                none       2,232   2,232, true
+top 0, 2, 4, 6, 9, 11, 13          59         4,523   4,523, inverted
+top 1, 3, 5, 10, 12, 14, 15        60         4,524   4,524, true
+top 7                              62         4,526   4,526, true
+top 8                              78         4,542   4,542, true
+=================================  =========  ======  ==================
+
+Chains 7 and 8 are 2 and 18 flops longer than in release 1.2, so a test
+pattern for release 1.2 must be regenerated for them. Every new flop is
+clocked from the ungated clock, as the valid pipeline is, so shifting and
+capture need nothing new.
 
 What is not signed off
 ----------------------

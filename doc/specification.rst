@@ -503,6 +503,89 @@ latency             at most 28 cycles           20                 20 for every 
 The measured figures come from the release run (release-7): the clocks at SS
 from the own clock scripts, the rest from the sign-off.
 
+Functional ECO 1
+----------------
+
+Release 1.3 lets the equalizer's configuration stream choose the code of
+``fec_data``: level indices, as in release 1.2, or Gray code, as IEEE 802.3
+maps PAM4 (bit 1 the index's bit 1, bit 0 the XOR of its two bits). The
+output mapping packet and its rules are on the Interface page. The change is
+made as an ECO on release 1.2's routed top. Release 1.2's RTL, scripts and
+constraints stay as they are and still build its routed top exactly, and the
+tile, its layout and its views are not touched.
+
+Logic
+~~~~~
+
+The configuration decoder holds the code in one register with a load mux and
+a synchronous reset to level indices. It loads when a well-formed mapping
+packet is accepted, checking the type, the zero fields and the check directly
+on the packet's fields. A code bit travels with each block in 19 stages beside
+the valid pipeline. Stage 1 loads the code register at every edge, so a block
+accepted at edge ``p+1`` takes the code of a packet accepted at ``p``. Stage
+19 reaches all sixteen output slices in the same cycle as the ``deliver``
+enable, and each slice maps its twelve decisions in front of its output
+register, so ``fec_data`` still comes straight from flops and holds between
+blocks. The code register and the stages are clocked from the ungated clock,
+as the valid bits are, and the stages need no reset, because each block loads
+its own code at stage 1. The RTL, model, vector and testbench changes are
+patches that ``make eco1-src`` applies to a copy of the sources.
+
+Stages
+~~~~~~
+
+The ECO runs as scripted stages on the frozen routed top (``make
+layout-top-eco1``):
+
+#. Synthesis of the patched RTL, with the tiles as black boxes.
+#. The cone list. The changed registers are the new ones and those whose
+   fan-in cone starts from other registers, tile pins or ports than in the
+   frozen synthesis. Their cones are copied from the patched netlist.
+#. Insertion. Fillers are removed and every start cell is locked. The cones
+   are built in the routed top, and each cone input is taken at its source,
+   or behind the hold buffers where an existing register already reads it
+   through repeaters. Each new cell goes to the mean place of its pins and is
+   legalized into free sites. The new flops are clocked from copies of their
+   nearest ungated leaf buffers, stitched into a chain ahead of the nearest
+   top scan flop, and the changed nets are routed again.
+#. Repair of setup, hold, slew and capacitance on extracted wires, with every
+   start cell held, then fillers.
+#. The final report, GDS and DEF, as for the frozen top.
+
+Figures
+~~~~~~~
+
+From the release run (release-8), against release 1.2's top (release-7):
+
+==========================  ======================  ======================
+Figure                      Release 1.2             Release 1.3
+==========================  ======================  ======================
+cells added                 none                    399, target 500
+cells removed, moved,       none                    none
+resized
+nets rerouted               none                    878
+top's own placed cells      10,569                  10,968
+setup, func SS              +57.6 ps                +33.2 ps
+hold, func FF               +6.1 ps                 +7.8 ps
+setup, shift SS             +872.1 ps               +871.6 ps
+clock, SS                   451.6 ps, skew 87.8 ps  see below
+power at TT                 454.4 mW                454.6 mW
+==========================  ======================  ======================
+
+Of the 399 cells, 298 are the cones (20 flops, 96 XOR and 96 AND gates of the
+map, 48 gates of decode and 38 inverters), three are the copied leaf buffers,
+91 are repeaters that repair added on the new and tapped nets, and 7 are hold
+buffers. The map's gates stand in the south band beside their output
+registers. The code register, the decode and stages 1 to 15 stand in the north
+band beside the decoder and the valid pipeline. Stages 16 to 19 stand in the
+south band above the middle of the row, and stage 19 drives the sixteen slices
+through repeaters along the band.
+
+The worst setup path is the internal reset into tile 0. The code register's
+reset reads the internal reset register's output directly and slows it by
+about 23 ps, and the leaf copies load the clock branch above it by 9 ps, so
+that path has +33.2 ps where the frozen top has +73.1 ps.
+
 RTL freeze
 ----------
 
