@@ -437,3 +437,10 @@ by up to 6.5 ps on some paths (7.0 ps on release 1.0, 10.2 ps on release
 of S9 and S10 passed on the release 1.1 and 1.2 layouts: the floorplan and
 scan check of the routed tile, the scan shift simulation of both levels, and
 ``make input-arrivals`` (run hold-1).
+
+The covers of E1 to E6 ran on the ECO's layouts (run eco1-1) and in the
+release run of release 1.3 (release-8): the testbench cases ``mapping`` and
+``mapping_reset`` on the patched RTL and on its netlists, the four-state reset
+check of the patched RTL, the ECO's equivalence in the sign-off and in the
+equivalence checker, its ``cells_added`` goal, the scan shift simulation of
+its layout and the lock check beside the frozen top's testbench.

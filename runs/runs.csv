@@ -53,3 +53,6 @@ release-6,7d68b78,mlse_top,signoff,40.0,0.0,9.4,,0,1117.7,make signoff from a cl
 tile-models-2,c7c0d47,mlse_tile,views,,,,,,,position models' checks raised to direct timing: up to 10.32 ps at SS; flat on the release 1.1 top: optimism 10.2 -> 6.5 ps
 release-7,0d628ea,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; DEF identical to release-6; 28672 placed cells; 28.0 mW
 release-7,0d628ea,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; 10569 placed cells; 3157 hold buffers; 454.4 mW; drop VDD 2.06% VSS 2.23%
+eco1-1,fe82725,mlse_top_eco1,signoff,23.8,0.0,8.0,,0,1148.4,ECO on release 1.2's top; new flops on existing leaves: all checks pass but record (no row yet); 421 cells added; 454.6 mW
+eco1-1,ba67084,mlse_top_eco1,signoff,33.2,0.0,7.8,,,1147.2,leaf buffers copied for the new flops; 399 cells added; checks without function and decks all pass
+eco1-1,ba67084,mlse_top_eco1,repair,-274.4,,-2.9,,,,cone inputs taken at their sources (trial): router's first extraction; 775 cells added after repair
