@@ -31,3 +31,19 @@ mlse_top,setup_slack_ns,0.057618
 mlse_top,synth_cells,2745
 mlse_top,timed_endpoints,16288
 mlse_top,wire_length_um,235269
+mlse_top_eco1,bench_cycles,1631
+mlse_top_eco1,bench_latency_cycles,20
+mlse_top_eco1,bench_throughput_gbd,106.366
+mlse_top_eco1,cell_area_um2,1147.24
+mlse_top_eco1,core_area_um2,138706
+mlse_top_eco1,die_area_um2,140575
+mlse_top_eco1,excepted_endpoints,8
+mlse_top_eco1,exceptions,68
+mlse_top_eco1,hold_slack_ns,0.007756
+mlse_top_eco1,max_delays_ns,0.889
+mlse_top_eco1,period_ns,0.889
+mlse_top_eco1,power_mw,454.594
+mlse_top_eco1,setup_slack_ns,0.033233
+mlse_top_eco1,synth_cells,3030
+mlse_top_eco1,timed_endpoints,16388
+mlse_top_eco1,wire_length_um,242195
