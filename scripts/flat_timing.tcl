@@ -79,7 +79,12 @@ if {$step eq "flat" && $::env(FLAT_CLOCK_TREE)} {
   }
   trace add execution source leave flat_reference_pin
 }
-read_sdc $::env(FLAT_SDC)
+
+# Read the parasitics ahead of the constraints
+# The constraints choose the register that the port budgets count from when
+# they are read. Without parasitics they would choose it from unloaded clock
+# wires (on the ECO's top a register 19 ps later than the mean), while the
+# reference written below for the flat view is chosen with them.
 read_spef $::env(FLAT_TOP_SPEF)
 set tiles [get_cells -filter "ref_name == mlse_tile" *]
 if {$step eq "flat"} {
@@ -87,7 +92,14 @@ if {$step eq "flat"} {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
   }
 }
+read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# The constraints keep their budgets' reference in outside
+set constrained_reference ""
+if {[info exists ::outside] && [lsearch -exact $::outside -reference_pin] >= 0} {
+  set constrained_reference [get_full_name [lindex $::outside [lsearch -exact $::outside -reference_pin]+1]]
+}
 puts "Tiles: [llength $tiles], mode $::env(FLAT_MODE), $step view"
 
 # Write the worst path through each tile pin in the model view
@@ -102,6 +114,13 @@ if {$step eq "model"} {
     set at [lsearch -exact $outside -reference_pin]
     if {$at < 0} {
       error "model view: the port budgets name no reference register"
+    }
+    # The register written for the flat view must be the one that the model view's constraints count from
+    if {$constrained_reference eq ""} {
+      error "model view: the constraints leave no port budget reference in outside"
+    }
+    if {$constrained_reference ne [get_full_name [lindex $outside $at+1]]} {
+      error "model view: the constraints count port budgets from $constrained_reference, the flat view would count from [get_full_name [lindex $outside $at+1]]"
     }
     set handle [open $::env(FLAT_REFERENCE) w]
     puts $handle [get_full_name [lindex $outside $at+1]]
