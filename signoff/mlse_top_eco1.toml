@@ -9,6 +9,10 @@ synth = "build/mlse_top_eco1/synth/mlse_top.v"
 def = "build/mlse_top_eco1/flow/final.def"
 gds = "build/mlse_top_eco1/flow/final.gds"
 
+# The ECO removes the frozen top's fill cells before it inserts its cells and
+# fills again after repair. The placement item passed with no except entry in
+# the runs eco1-1 and release-8, so the fill is not judged there, and no except
+# entry is listed: every start cell but fill stays where it was.
 [frozen]
 start = "build/mlse_top/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
