@@ -15,8 +15,9 @@ buffers of release 1.0 showed S9 and S10, which changed the chains' order in
 the tile and the tile's minimum input delays. The flat timing of release 1.1
 showed S11, which changed how the tile's timing models are written.
 Functional ECO 1, the output mapping packet of release 1.3, was reviewed in the
-same way before its RTL was written, which gave E1 to E5, and its first layout
-showed E6.
+same way before its RTL was written, which gave E1 to E5, its first layout
+showed E6, and its release run showed E7, a fault of the project's own flat
+timing check.
 
 Findings
 --------
@@ -420,6 +421,20 @@ decision of every block with the reference model.
        repeaters is taken where the nearest such register reads it, behind
        the hold buffers. The ECO then adds 421 cells.
      - ``cells_added`` and hold slack of the ECO's sign-off (run eco1-1).
+   * - E7
+     - The flat timing check read the top's constraints before its
+       parasitics in the model view, so the constraints chose the register
+       that the port budgets count from on unloaded clock wires, while the
+       flat view was handed the register chosen with them. On the ECO's top
+       the two lay 19 ps apart, and the release run's check showed four
+       false misses on the scan ports at SS (up to 19.9 ps); on the frozen
+       top they lay 1.3 ps apart.
+     - minor
+     - The check reads the parasitics first and stops if the model view's
+       constraints count from another register than the one handed to the
+       flat view (seen to stop with the old order on the ECO's top).
+     - The flat timing check of both tops on release 1.3's layouts (run
+       release-8).
 
 Status of the covers
 --------------------
@@ -438,9 +453,11 @@ of S9 and S10 passed on the release 1.1 and 1.2 layouts: the floorplan and
 scan check of the routed tile, the scan shift simulation of both levels, and
 ``make input-arrivals`` (run hold-1).
 
-The covers of E1 to E6 ran on the ECO's layouts (run eco1-1) and in the
+The covers of E1 to E7 ran on the ECO's layouts (run eco1-1) and in the
 release run of release 1.3 (release-8): the testbench cases ``mapping`` and
 ``mapping_reset`` on the patched RTL and on its netlists, the four-state reset
 check of the patched RTL, the ECO's equivalence in the sign-off and in the
 equivalence checker, its ``cells_added`` goal, the scan shift simulation of
-its layout and the lock check beside the frozen top's testbench.
+its layout and the lock check beside the frozen top's testbench. E7's cover,
+the flat timing check run again with the correction on release 1.3's layouts,
+gives the same nine misses on both tops (the pending items).
