@@ -568,7 +568,7 @@ top's own placed cells      10,569                  10,968
 setup, func SS              +57.6 ps                +33.2 ps
 hold, func FF               +6.1 ps                 +7.8 ps
 setup, shift SS             +872.1 ps               +871.6 ps
-clock, SS                   451.6 ps, skew 87.8 ps  see below
+clock, SS                   451.6 ps, skew 87.8 ps  452.7 ps, skew 88.3 ps
 power at TT                 454.4 mW                454.6 mW
 ==========================  ======================  ======================
 
