@@ -438,8 +438,10 @@ capture need nothing new.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the release run (release-7). One target of
-the project's own checks is missed. The tile's models agree with flat timing
+Both levels give SIGNOFF PASS in the release run of release 1.2
+(release-7), and the tile, release 1.2's top and the ECO's top give it in
+release 1.3's (release-8). One target of the project's own checks is missed,
+with the same figures at both tops. The tile's models agree with flat timing
 within 10 ps in both modes at SS and FF, except one lane's setup at FF in
 shift, where the model is pessimistic by 10.1 ps. On a few hundred pins a
 check the model is the optimistic side, by up to 6.5 ps on a lane that passes
@@ -450,4 +452,4 @@ capacitance lumped, and flat timing times the top's wire and the tile's
 inner wire as one net. Allow that much margin where your own timing of the
 top relies on the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
 that the sign-off draws, and no marker outside the rules that stock blocks
-break too was found there.
+break too was found there; the same holds for the ECO's top.
