@@ -29,8 +29,9 @@ signoff-top-eco1:
 	$(SIGNOFF) run signoff/mlse_top_eco1.toml -j 8 $(SIGNOFF_ARGS)
 
 # Function of the patched copy: sources, testbench, coverage and mutants
+# Its mutants take longest in CI and run on after the other groups end, so it gets eight jobs.
 ci-function-eco1: eco1-src
-	$(SIGNOFF) run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/eco1-function
+	$(SIGNOFF) run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/eco1-function
 
 # The frozen layouts must be release 1.2's, byte for byte
 frozen-defs:
