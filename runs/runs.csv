@@ -56,3 +56,6 @@ release-7,0d628ea,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff from a cl
 eco1-1,fe82725,mlse_top_eco1,signoff,23.8,0.0,8.0,,0,1148.4,ECO on release 1.2's top; new flops on existing leaves: all checks pass but record (no row yet); 421 cells added; 454.6 mW
 eco1-1,ba67084,mlse_top_eco1,signoff,33.2,0.0,7.8,,,1147.2,leaf buffers copied for the new flops; 399 cells added; checks without function and decks all pass
 eco1-1,ba67084,mlse_top_eco1,repair,-274.4,,-2.9,,,,cone inputs taken at their sources (trial): router's first extraction; 775 cells added after repair
+release-8,75c5499,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; DEF identical to release-7 (e1226f89); 28672 placed cells; 28.0 mW
+release-8,75c5499,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; frozen top; DEF identical to release-7 (5dbb58b0); 454.4 mW
+release-8,75c5499,mlse_top_eco1,signoff,33.2,0.0,7.8,,0,1147.2,make signoff from a clean clone with --record: SIGNOFF PASS 29 checks; DEF d1e11156 as trial eco1-c; 399 cells added; 10968 placed cells; 454.6 mW; drop VDD 2.12% VSS 2.29%

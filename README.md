@@ -16,53 +16,67 @@ The routed tile coloured by RTL unit, with its hold buffers in red, is in
 for release 1.0 (`make tile-unit-picture`; the legend's counts are in the CSV
 beside each picture).
 
-**Status: release 1.2 is commit `99b5f7a`, the design of `0d628ea` with the
-figures of its release run recorded. Both levels give SIGNOFF PASS on their
-whole sign-off runs in one `make signoff` from a clean clone of `0d628ea`
-(run release-7), recorded in `runs/signoff.csv`. The design is signed off at
-both levels by the sign-off command; one target of the project's own checks
-is still missed.** Release 1.1 removed most of release 1.0's hold buffers:
-the whole block places 469,321 cells in release 1.2 against 562,350 in 1.0,
-2 % above the requirements' estimate of about 460,000, and draws 454.4 mW
-against 487.5 mW. Release 1.2 keeps release 1.1's tile layout and writes the
+**Status: release 1.3 is commit `6f32571`, the design of `75c5499` with the
+figures of its release run recorded. Release 1.3 is release 1.2's tile and
+functional ECO 1 on release 1.2's routed top (`mlse_top_eco1`), which lets the
+equalizer's configuration stream choose level indices or Gray code for
+`fec_data` (the output mapping packet, on the Interface page). One `make
+signoff` from a clean clone of `75c5499` (run release-8) gives SIGNOFF PASS
+for the tile, the frozen top and the ECO's top, and `signoff run --release`
+from a clean clone of `6f32571` gives SIGNOFF PASS at all three (tile 27 checks, frozen top 29, ECO's top 30). The hand-off top of release 1.3 is
+the ECO's (`build/views-mlse_top_eco1`); release 1.2's top still builds from
+the same checkout, to the same DEF, and is signed off beside it. One target
+of the project's own checks is still missed, at both tops.** The ECO adds
+399 cells to the routed top (target at most 500) and moves, removes or
+resizes none; the tile's and release 1.2's top's DEFs come out identical to
+release 1.2's. Release 1.1 removed most of release 1.0's hold buffers:
+the whole block places 469,720 cells in release 1.3 against 562,350 in 1.0,
+2 % above the requirements' estimate of about 460,000. Release 1.2 writes the
 tile's timing models with their setup and hold arcs raised to the direct
 timing of the tile, which the model writer had left up to 10.3 ps low (run
-tile-models-2); the top was laid out again on those models. The models now
-agree with flat timing within 10 ps on every tile-boundary path but one lane's
-setup at FF in shift (10.1 ps, the model pessimistic), and they are the
-optimistic side by up to 6.5 ps on some paths, against 10.2 ps in release 1.1
-and 7.0 ps in release 1.0 (see Closed and open). The pictures and every
+tile-models-2). The models agree with flat timing within 10 ps on every
+tile-boundary path but one lane's setup at FF in shift (10.1 ps, the model
+pessimistic), and they are the optimistic side by up to 6.5 ps on some paths,
+against 10.2 ps in release 1.1 and 7.0 ps in release 1.0 (see Closed and
+open); the ECO leaves those figures as they were. The pictures and every
 figure below come from the release runs unless another run is named; the
 records are in `runs/`.
+
+![Routed top of release 1.3: the ECO's cells in red, its registers in blue](doc/images/mlse_top_eco1.png)
 
 ## Targets and results
 
 Release 1.0 is commit `45edf7f` (run release-3), release 1.1 commit `4f67789`
-(run release-6) and release 1.2 commit `99b5f7a` (run release-7). Releases 1.1
-and 1.2 have the same tile layout (the same DEF), so the tile's sign-off
-figures are the same; release 1.2 changes the tile's timing models and the
-top laid out on them.
+(run release-6), release 1.2 commit `99b5f7a` (run release-7) and release 1.3
+commit `6f32571` (run release-8). Releases 1.1, 1.2 and 1.3 have the same tile
+layout (the same DEF), so the tile's sign-off figures are the same; release
+1.2 changes the tile's timing models and the top laid out on them, and
+release 1.3's top is release 1.2's with the ECO's cells added. Release 1.3's
+run signed off release 1.2's top again, to the same figures (run release-8).
+The Top 1.3 column is the ECO's top, judged on the top's limits; its
+throughput and latency come from the workload run of the patched testbench
+with the code switched in mid-stream.
 
-| Target | Limit | Tile 1.0 | Tile 1.1 and 1.2 | Top 1.0 | Top 1.1 | Top 1.2 |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks |
-| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks | FAIL, record only | PASS, 29 checks | PASS, 29 checks |
-| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | | |
-| Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | | |
-| Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) | +57.6 ps (+245.1 ps) |
-| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +5.4 ps (+21.1 ps) | +16.6 ps (+44.9 ps) | +9.4 ps (+36.7 ps) | +6.1 ps (+40.5 ps) |
-| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +7.7 ps setup | +871.3 ps setup | +847.4 ps setup | +872.1 ps setup |
-| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 180.5 to 223.2 ps, 42.7 ps | 466.2 ps, 88.3 ps | 450.8 ps, 84.8 ps | 451.6 ps, 87.8 ps |
-| SLVT share | at most 25 % a level | 13.0 % | 17.4 % | 0.8 % | 2.5 % | 0.9 % |
-| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 0.39 %, VSS 0.30 % | VDD 2.07 %, VSS 2.23 % | VDD 1.96 %, VSS 2.12 % | VDD 2.06 %, VSS 2.23 % |
-| Power (workload, TT) | lower than release 1.0 | 29.9 mW | 28.0 mW | 487.5 mW with the tiles | 454.5 mW with the tiles | 454.4 mW with the tiles |
-| Placed cells | whole block at most 506,000 (estimate about 460,000) | 34,291 | 28,672 | 13,694; block 562,350 | 10,669; block 469,421 | 10,569; block 469,321 |
-| Hold buffers | | 6,548 | 910 | 5,488 | 3,236 | 3,157 |
-| Synthesized cells | | 24,587 | 24,587 | 2,745 | 2,745 | 2,745 |
-| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 57.0 % at start | same, 64.3 % placed | 706.726 x 198.910 um, channels 6.912 um | same | same |
-| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass | same | same |
-| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 2 chains of 2,232, along the clock tree | 16 chains of 4,523 to 4,524 | same, shifted in simulation | same, shifted in simulation |
-| Flat against model timing | within 10 ps, model never optimistic | | | within 8.6 ps but `scan_en` (11.4 ps); optimistic by up to 7.0 ps (missed) | within 10 ps but lanes' setup at SS (10.2 ps); optimistic by up to 10.2 ps (missed) | within 10 ps but one lane's setup at FF in shift (10.1 ps, the model pessimistic); optimistic by up to 6.5 ps (missed) |
+| Target | Limit | Tile 1.0 | Tile 1.1 to 1.3 | Top 1.0 | Top 1.1 | Top 1.2 (and frozen in 1.3) | Top 1.3 (ECO) |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks; 1.3: PASS, 27 checks | FAIL, record only | PASS, 29 checks | 1.2: PASS, 29 checks; 1.3: PASS, 29 checks | PASS, 30 checks |
+| Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | | | 106.37 GBd in both codes |
+| Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | | | 20 cycles in both codes |
+| Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) | +57.6 ps (+245.1 ps) | +33.2 ps (+242.7 ps) |
+| Hold at FF (SS) | slack at least 0 | +17.6 ps (+28.0 ps) | +5.4 ps (+21.1 ps) | +16.6 ps (+44.9 ps) | +9.4 ps (+36.7 ps) | +6.1 ps (+40.5 ps) | +7.8 ps (+38.6 ps) |
+| Scan shift at SS, 5 ns | slack at least 0 | +3.6 ps setup | +7.7 ps setup | +871.3 ps setup | +847.4 ps setup | +872.1 ps setup | +871.6 ps setup |
+| Clock insertion, skew at SS | tile 170 to 230 ps, 80 ps; top at most 595 ps, 100 ps to every flop | 186.8 to 225.6 ps, 38.8 ps | 180.5 to 223.2 ps, 42.7 ps | 466.2 ps, 88.3 ps | 450.8 ps, 84.8 ps | 451.6 ps, 87.8 ps | 452.7 ps, 88.3 ps |
+| SLVT share | at most 25 % a level | 13.0 % | 17.4 % | 0.8 % | 2.5 % | 0.9 % | 0.9 % |
+| Static IR drop | tile 0.5 %, top 2.5 % a rail | VDD 0.35 %, VSS 0.32 % | VDD 0.39 %, VSS 0.30 % | VDD 2.07 %, VSS 2.23 % | VDD 1.96 %, VSS 2.12 % | VDD 2.06 %, VSS 2.23 % | VDD 2.12 %, VSS 2.29 % |
+| Power (workload, TT) | lower than release 1.0 | 29.9 mW | 28.0 mW | 487.5 mW with the tiles | 454.5 mW with the tiles | 454.4 mW with the tiles | 454.6 mW with the tiles (release 1.2 within 1 %) |
+| Placed cells | whole block at most 506,000 (estimate about 460,000) | 34,291 | 28,672 | 13,694; block 562,350 | 10,669; block 469,421 | 10,569; block 469,321 | 10,968 (399 added); block 469,720 |
+| Hold buffers | | 6,548 | 910 | 5,488 | 3,236 | 3,157 | 3,157 and 7 added |
+| Synthesized cells | | 24,587 | 24,587 | 2,745 | 2,745 | 2,745 | 3,030 |
+| Outline | tile about 5:1 at 57 %; top about 3.5:1, channels at most 8 um | 37.152 x 181.440 um, 57.0 % at start | same, 64.3 % placed | 706.726 x 198.910 um, channels 6.912 um | same | same | same, ports, pins and placement frozen |
+| Routing | tile M1 to M6; top M1 to M7, power M8, M9 | 0 violations, DRC and LVS pass | 0 violations, DRC and LVS pass | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass | same | same | 0 violations, DRC pass on 284 of 1,420 windows, LVS pass |
+| Scan | every flop but the synchronizer on a chain | 2 chains of 2,232 | 2 chains of 2,232, along the clock tree | 16 chains of 4,523 to 4,524 | same, shifted in simulation | same, shifted in simulation | 16 chains of 4,523 to 4,542, shifted in simulation |
+| Flat against model timing | within 10 ps, model never optimistic | | | within 8.6 ps but `scan_en` (11.4 ps); optimistic by up to 7.0 ps (missed) | within 10 ps but lanes' setup at SS (10.2 ps); optimistic by up to 10.2 ps (missed) | within 10 ps but one lane's setup at FF in shift (10.1 ps, the model pessimistic); optimistic by up to 6.5 ps (missed) | the same as release 1.2 (missed) |
 
 The clock figures come from the own clock scripts, the rest from the
 sign-off. The hold buffers are counted by `make tile-hold-breakdown` and
@@ -71,6 +85,19 @@ placement check, without fill, taps and decaps, and the block counts sixteen
 tiles and the top.
 
 ## Closed and open
+
+Closed in release 1.3: the output mapping (functional ECO 1). The RTL,
+model, vector and testbench changes are patches in `eco/eco1/` that `make
+eco1-src` applies to a copy of the sources under `build/`, and the ECO is a
+set of scripted stages on the frozen routed top (`make layout-top-eco1`;
+specification, Functional ECO 1). Its sign-off configuration
+(`signoff/mlse_top_eco1.toml`) takes the top's limits, keeps ports, pins, pin
+order, outline and placement of the frozen top, proves the final netlist
+equal to the patched RTL and bounds the cells added at 500. Design review
+rows E1 to E7 give what covers each finding (runs eco1-1 and release-8). The
+worst setup path of the ECO's top is the internal reset into tile 0, at
++33.2 ps against +73.1 ps on the frozen top: the code register's reset reads
+the internal reset register's output directly and slows it by about 23 ps.
 
 Closed in release 1.2: the tile's timing models. The model writer does not
 take every arc of the kit's full adder from `CON` to `SN`, and its data-slew
@@ -89,7 +116,9 @@ top gives (design review S10, and `make input-arrivals`). The top's hold
 repair may take the kit's delay cells, which halved the buffers on `eq_data`.
 
 `signoff/pending` lists what is still open with its figure and cause. Only
-the flat timing target is: one lane's setup at FF in shift differs by
+the flat timing target is, at both tops (rows `flat_timing` and
+`flat_timing_eco1`, with the same figures, since the ECO leaves the tiles'
+boundary nets as they were): one lane's setup at FF in shift differs by
 10.1 ps (the model pessimistic), and on a few hundred pins a check the model
 is the optimistic side, by up to 6.5 ps on lanes in hold, 4.2 ps on slots in
 hold and 3.1 ps in setup. What remains comes from the tile's boundary nets:
@@ -105,22 +134,31 @@ and the top's are unproved (run mutants-2).
 
 ## Release
 
-`make signoff` ran from a clean clone of `0d628ea` with an empty build folder
-and `SIGNOFF_ARGS=--record` (run release-7): both levels to GDS, both whole
-sign-off runs, the own checks and the hand-off views, in 98 minutes. Every step passed except the flat timing check (the pending item);
-the tile's layout came out identical to release 1.1's, and the top's to the
-trial top built before the run (same DEF checksums). With the record
-committed (`99b5f7a`), `signoff run --release` from a clean clone of that
-commit, after building both levels there again to identical DEFs, gave
-SIGNOFF PASS at both levels: the tile with 27 checks and the top with 29, the
-record checks included (run release-7). Release 1.1 (`4f67789`, run release-6) and release 1.0
-(`45edf7f`, run release-3) stay recorded in `runs/`.
+Release 1.3 (run release-8): `make signoff` ran from a clean clone of
+`75c5499` with an empty build folder and `SIGNOFF_ARGS=--record`. It built
+the tile, release 1.2's top and the ECO's top to GDS, checked that the frozen
+DEFs are release 1.2's (tile `e1226f89`, top `5dbb58b0`), ran the three whole
+sign-off runs, the own checks on both tops and the equivalence of the ECO's
+netlist, and built the hand-off views of both tops, in 236 minutes. Every
+step passed but the flat timing checks of both tops (the pending items); the
+ECO's check also showed four false misses on the scan ports, a fault of the
+check that was corrected after the run (review row E7, run release-8). With the
+record committed (`6f32571`), `signoff run --release` from a clean clone of
+that commit, after building the three layouts there again to identical DEFs,
+gave SIGNOFF PASS for the tile (27 checks), the frozen top (29) and the
+ECO's top (30), the record checks included (run release-8).
+
+Release 1.2 (`99b5f7a`, run release-7), release 1.1 (`4f67789`, run
+release-6) and release 1.0 (`45edf7f`, run release-3) stay recorded in
+`runs/`.
 
 ## RTL freeze
 
 The RTL is frozen at commit `2ff5d2a`: the tile signs off with it, and the
 testbench reaches every line and branch of it. A later RTL change needs a
-reason from a sign-off report, a review or a failing test.
+reason from a sign-off report, a review or a failing test. Release 1.3 leaves
+the frozen RTL as it is: its change is the patch `eco/eco1/rtl.patch`, which
+make applies to a copy.
 
 ## Using the repository
 
@@ -130,8 +168,8 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout's Python
 module, Verilator and Python 3.
 
 | Command | What it does |
-|---|---|
-| `make ci` | the tests: function checks of both levels with mutants, the tile through placement with its checks and proof, early constraint checks of both levels |
+|---|---|---|
+| `make ci` | the tests: function checks of both levels and of the ECO's patched copy with mutants and coverage, the tile through placement with its checks and proof, early constraint checks of both levels |
 | `make bench` | the testbench at segment lengths 6 and 8 |
 | `make cases` | regenerate the testbench vectors from the model |
 | `make checks` | the four-state reset check, and that the top's case analysis of constant tile inputs matches the RTL |
@@ -139,7 +177,12 @@ module, Verilator and Python 3.
 | `make synth-tile synth-top` | synthesis of each level |
 | `make tile-place top-place` | the layout flows through placement |
 | `make layout-tile layout-top` | each level to GDS, the tile with its views for the top |
-| `make signoff` | both levels from this checkout to GDS, the sign-off command, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the tile, release 1.2's top and the ECO's top from this checkout to GDS, the frozen DEFs' checksums, the sign-off command on all three, the ECO's equivalence, the own checks on both tops and the hand-off views of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco1-src` | the patched copy of the RTL, model, vectors and testbench in `build/mlse_top_eco1/src` |
+| `make layout-top-eco1` | functional ECO 1 on the frozen routed top: synthesis of the patched RTL, cone list, insertion, repair, fill, GDS in `build/mlse_top_eco1` |
+| `make eco1-views eco1-views-check` | the ECO's hand-off views into `build/views-mlse_top_eco1`, and reading them back |
+| `make eco1-picture` | the routed top with the ECO's cells marked |
+| `make frozen-defs` | the tile's and release 1.2's top's DEFs against release 1.2's checksums |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC) into `build/views` |
 | `make views-check` | read the hand-off views back as an integrator would |
 | `make flat-timing` | the tile models against flat timing on the routed top |
@@ -148,7 +191,12 @@ module, Verilator and Python 3.
 | `make tile-unit-picture` | the routed tile coloured by RTL unit, with its hold buffers marked |
 
 `bash .ci/run` runs `make ci` from a clean checkout, as continuous integration
-does.
+does. CI does not lay out or sign off a routed level: it leaves to `make
+signoff` the tile's, the frozen top's and the ECO's layouts, the three whole
+sign-off runs with DRC, LVS, IR drop, power and gate-level simulation, the
+ECO's equivalence check, the own checks on the routed layouts (clock, SLVT,
+scan shift simulation, input arrivals, flat timing, floorplan rules) and the
+hand-off views.
 
 ## Documents
 
