@@ -24,6 +24,7 @@ TILE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
 TILE_CLOSE_REACHABLE ?= 1
 TILE_ORFS = PNR_CLOSE_REACHABLE=$(TILE_CLOSE_REACHABLE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) \
+  WORK_HOME=$(TILE_FLOW) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_THREADS) \
   SKIP_REPORT_METRICS=1 \
@@ -74,7 +75,7 @@ tile-timing:
 	for mode in func shift; do \
 	  TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb TILE_MODE=$$mode TILE_CORNER=$(TILE_CORNER) TILE_SDC=$(TILE_SDC) \
 	  TILE_REPORT=$(TILE_REPORTS)/timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER).rpt \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/report_timing.tcl \
 	    RUN_LOG_NAME_STEM=timing_$(TILE_STAGE)_$${mode}_$(TILE_CORNER) || exit 1; \
@@ -90,7 +91,7 @@ tile-clock:
 	for corner in $(TILE_CLOCK_CORNERS); do \
 	  CLOCK_DB=$(TILE_RESULTS)/$(TILE_CLOCK_STAGE).odb CLOCK_SDC=$(TILE_SDC) CLOCK_CORNERS=$$corner \
 	  CLOCK_REPORT=$(TILE_REPORTS)/clock_$(TILE_CLOCK_STAGE)_$$corner.rpt CLOCK_BRANCHES=1 \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) \
 	      OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	      run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_STAGE)_$$corner || exit 1; \
 	done
@@ -102,7 +103,7 @@ tile-views:
 	for corner in ss tt ff; do \
 	  TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$$corner \
 	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(TILE_VIEWS) \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -130,7 +131,7 @@ $(TILE_POSITION_VIEWS)/mlse_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $
 	@TILE_DB=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb TILE_CORNER=$(word 1,$(subst _, ,$*)) TILE_POSITION=$(lastword $(subst _, ,$*)) \
 	  TILE_MODE=$(if $(word 3,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),func) \
 	  TILE_SDC=$(TILE_SDC) TILE_VIEWS=$(@D) TILE_CONSTANTS=$(TILE_CONSTANTS) \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/flow/mlse_tile/write_views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null \
 	  || { rm -f $@; tail -n 20 $(TILE_LOGS)/views_$*.log; echo "Position view $*: FAILED, log $(TILE_LOGS)/views_$*.log"; exit 1; }
@@ -168,7 +169,7 @@ tile-hold-breakdown:
 	for mode in func shift; do \
 	  HOLD_DB=$(TILE_RESULTS)/6_final.odb HOLD_MODE=$$mode HOLD_CORNER=tt HOLD_SDC=$(TILE_SDC) \
 	  HOLD_SPEF=$(TILE_RESULTS)/6_final.spef HOLD_OUTPUT=$(TILE_HOLD)/paths_$$mode.tsv \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	    run RUN_SCRIPT=$(PNR_PROJECT)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_$$mode || exit 1; \
 	done
