@@ -11,6 +11,7 @@ include tools/sim.mk
 include tools/ci.mk
 include tools/checks.mk
 include tools/eco1.mk
+include tools/spares.mk
 include views.mk
 include eco/eco1.mk
 
