@@ -59,7 +59,7 @@ SPARE_TILE_SETTINGS = TILE_BUILD=$(SPARES_PROJECT)/build/mlse_tile_spares TILE_T
 spares-tile-views:
 	$(MAKE) --no-print-directory $(SPARE_TILE_SETTINGS) tile-views
 	$(MAKE) --no-print-directory $(SPARE_TILE_SETTINGS) tile-position-views
-	$(MAKE) --no-print-directory $(SPARE_TILE_SETTINGS) tile-top-views
+	$(MAKE) --no-print-directory -j 3 $(SPARE_TILE_SETTINGS) tile-top-views
 
 # Spares on functional ECO 1's routed top, laid out with the spare tile's views
 SPARE_TOP_TILE_VIEWS ?= $(SPARE_TILE_TOP_VIEWS)
@@ -72,3 +72,40 @@ spares-top:
 	$(TOP_ORFS) do-finish do-gds
 	cp $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_TOP_WORK)/final.def
 	cp $(SPARE_TOP_RESULTS)/6_final.gds $(SPARE_TOP_WORK)/final.gds
+
+# Own checks of the spare levels that run the router
+SPARE_TILE_BUILD = $(SPARES_PROJECT)/build/mlse_tile_spares
+SPARE_TOP_CHECKS = $(SPARES_PROJECT)/build/mlse_top_spares/checks
+.PHONY: spares-tile-clock spares-top-clock spares-scan-sim-tile spares-scan-sim-top spares-input-arrivals spares-flat-timing
+
+# Clock insertion and skew, as for the tile and ECO 1's top
+spares-tile-clock:
+	$(MAKE) --no-print-directory TILE_BUILD=$(SPARE_TILE_BUILD) tile-clock
+
+spares-top-clock:
+	$(MAKE) --no-print-directory TOP_WORK=$(SPARE_TOP_WORK) TOP_NETLIST=$(ECO1_NETLIST) \
+	  TOP_TILE_VIEWS=$(SPARE_TILE_TOP_VIEWS) TOP_ECO1_WORK=$(SPARE_TOP_WORK) eco1-top-clock
+
+# Scan shift through every chain
+spares-scan-sim-tile:
+	PNR_EXE=$(PNR_EXE) $(PYTHON) $(SPARES_PROJECT)/scripts/scan_shift_sim.py --level tile --threads $(PNR_THREADS) \
+	  --db $(SPARE_TILE_RESULTS)/6_final.odb --build $(SPARE_TILE_BUILD)/checks/scan_tile
+
+spares-scan-sim-top:
+	PNR_EXE=$(PNR_EXE) $(PYTHON) $(SPARES_PROJECT)/scripts/scan_shift_sim.py --level top --threads $(PNR_THREADS) \
+	  --db $(SPARE_TOP_RESULTS)/6_final.odb --tile-db $(SPARE_TILE_RESULTS)/6_final.odb --build $(SPARE_TOP_CHECKS)/scan_top
+
+# Earliest changes at the spare tile's inputs in the spare top, as for ECO 1's top
+spares-input-arrivals:
+	$(MAKE) --no-print-directory TILE_BUILD=$(SPARE_TILE_BUILD) TOP_TILE_VIEWS=$(SPARE_TILE_TOP_VIEWS) \
+	  ECO1_CHECKS=$(SPARE_TOP_CHECKS) ECO1_CHECK_WORK=$(SPARE_TOP_WORK) \
+	  ECO1_CHECK_DB=$(SPARE_TOP_RESULTS)/6_final.odb ECO1_CHECK_SPEF=$(SPARE_TOP_RESULTS)/6_final.spef eco1-input-arrivals
+
+# Spare tile models against flat timing of the spare top
+spares-flat-timing:
+	mkdir -p $(SPARE_TOP_CHECKS)/flat_timing
+	PNR_EXE=$(PNR_EXE) $(PYTHON) $(SPARES_PROJECT)/scripts/flat_timing.py --threads $(PNR_THREADS) \
+	  --top-db $(SPARE_TOP_RESULTS)/6_final.odb --tile-db $(SPARE_TILE_RESULTS)/6_final.odb \
+	  --config $(SPARES_PROJECT)/signoff/mlse_top_spares.toml --build $(SPARE_TOP_CHECKS)/flat_timing \
+	  > $(SPARE_TOP_CHECKS)/flat_timing/report.txt 2>&1 || { cat $(SPARE_TOP_CHECKS)/flat_timing/report.txt; exit 1; }
+	cat $(SPARE_TOP_CHECKS)/flat_timing/report.txt
