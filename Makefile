@@ -3,6 +3,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# Sign-offs in make signoff run side by side, four jobs each
+SIGNOFF_RUN_JOBS ?= 4
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -14,6 +16,7 @@ include tools/eco1.mk
 include tools/spares.mk
 include views.mk
 include eco/eco1.mk
+include eco/spares.mk
 
 .PHONY: help cases bench checks ci ci-function-top ci-function-tile ci-layout ci-early-tile ci-early-top
 .PHONY: constants constants-check
@@ -147,10 +150,10 @@ layout-top:
 SIGNOFF_ARGS ?=
 
 signoff-tile:
-	$(SIGNOFF) run signoff/mlse_tile.toml -j 8 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/mlse_top.toml -j 8 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py

@@ -26,18 +26,18 @@ $(ECO1_SRC)/patched: $(ECO1_FROZEN) $(ECO1_PATCHES)
 
 # Sign-off of the ECO's top, beside the frozen top's
 signoff-top-eco1:
-	$(SIGNOFF) run signoff/mlse_top_eco1.toml -j 8 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/mlse_top_eco1.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
 # Function of the patched copy: sources, testbench, coverage and mutants
 # Its mutants take longest in CI and run on after the other groups end, so it gets eight jobs.
 ci-function-eco1: eco1-src
 	$(SIGNOFF) run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/eco1-function
 
-# The frozen layouts must be release 1.2's, byte for byte
+# The layouts of earlier releases must be theirs, byte for byte
 frozen-defs:
 	@cd $(ECO1_ROOT) && md5sum --check eco/eco1/frozen_defs.md5 || \
-	  { echo "frozen-defs: a frozen layout differs from release 1.2's"; exit 1; }
-	@echo "frozen-defs: the tile's and the top's DEFs are release 1.2's"
+	  { echo "frozen-defs: a layout differs from its release's"; exit 1; }
+	@echo "frozen-defs: the tile's and the top's DEFs are release 1.2's, and the ECO's top is release 1.3's"
 
 # Routed top after the ECO, its added cells in red and registers in blue
 ECO1_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -1,0 +1,31 @@
+# Spare cells: sign-off, own checks, views and pictures of the spare tile and top
+
+SPARES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SPARE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_TILE_DEF = build/mlse_tile_spares/flow/final.def
+SPARE_TOP_DEF = build/mlse_top_spares/flow/final.def
+
+.PHONY: signoff-tile-spares signoff-top-spares spares-tile-check spares-slvt-share spares-picture
+
+# Sign-off of the spare tile and the spare top
+signoff-tile-spares:
+	$(SIGNOFF) run signoff/mlse_tile_spares.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+
+signoff-top-spares:
+	$(SIGNOFF) run signoff/mlse_top_spares.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
+
+# Floorplan and scan rules on the spare tile
+spares-tile-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_TILE_DEF) --config $(TILE_CONFIG) --netlist $(TILE_RESULTS)/1_2_yosys.v
+
+# SLVT share of the spare tile and the spare top
+spares-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --def tile=$(SPARE_TILE_DEF) --def top=$(SPARE_TOP_DEF)
+
+# Placement pictures with the spares marked, registers in blue
+spares-picture:
+	$(PYTHON) scripts/eco_picture.py --start build/mlse_tile/flow/final.def --final $(SPARE_TILE_DEF) \
+	  $(addprefix --lef ,$(SPARE_KIT_LEFS)) --width 300 --out doc/images/mlse_tile_spares.png
+	$(PYTHON) scripts/eco_picture.py --start build/mlse_top_eco1/flow/final.def --final $(SPARE_TOP_DEF) \
+	  $(addprefix --lef ,$(SPARE_KIT_LEFS) build/mlse_tile_spares/views/mlse_tile.lef) --out doc/images/mlse_top_spares.png
