@@ -88,7 +88,7 @@ $(foreach corner,$(TILE_CORNERS),$(TILE_TOP_VIEWS)/mlse_tile_$(corner).lib): $(T
   $(TILE_TOP_VIEWS)/mlse_tile_%_func.lib $(TILE_TOP_VIEWS)/mlse_tile_%_shift.lib scripts/liberty_modes.py scripts/liberty_merge.py
 	$(PYTHON) scripts/liberty_modes.py --func $(word 1,$^) --shift $(word 2,$^) --output $@
 
-$(TILE_TOP_VIEWS)/mlse_tile.%: build/mlse_tile/views/mlse_tile.%
+$(TILE_TOP_VIEWS)/mlse_tile.%: $(TILE_VIEWS)/mlse_tile.%
 	@mkdir -p $(@D)
 	cp $< $@
 
