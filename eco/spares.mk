@@ -29,3 +29,11 @@ spares-picture:
 	  $(addprefix --lef ,$(SPARE_KIT_LEFS)) --width 300 --out doc/images/mlse_tile_spares.png
 	$(PYTHON) scripts/eco_picture.py --start build/mlse_top_eco1/flow/final.def --final $(SPARE_TOP_DEF) \
 	  $(addprefix --lef ,$(SPARE_KIT_LEFS) build/mlse_tile_spares/views/mlse_tile.lef) --out doc/images/mlse_top_spares.png
+
+# Every arc of the spare tile's models against release 1.2's, within 1 ps
+.PHONY: spares-models
+spares-models:
+	$(PYTHON) scripts/compare_models.py --tolerance-ps 1 --jobs 4 --pattern 'mlse_tile*.lib' \
+	  build/mlse_tile/views-top build/mlse_tile_spares/views-top \
+	  build/mlse_tile/views build/mlse_tile_spares/views \
+	  build/mlse_tile/views-position build/mlse_tile_spares/views-position
