@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of an ECO's top with the added cells marked"""
+"""Placement picture of a changed layout with its added cells marked"""
 
 import argparse
 import sys
