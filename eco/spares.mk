@@ -37,3 +37,33 @@ spares-models:
 	  build/mlse_tile/views-top build/mlse_tile_spares/views-top \
 	  build/mlse_tile/views build/mlse_tile_spares/views \
 	  build/mlse_tile/views-position build/mlse_tile_spares/views-position
+
+# Clusters, mix, ties and distribution of both levels
+.PHONY: spares-check spares-check-faults
+spares-check:
+	$(PYTHON) scripts/spare_check.py --level tile --def $(SPARE_TILE_DEF)
+	$(PYTHON) scripts/spare_check.py --level top --def $(SPARE_TOP_DEF) --lef build/mlse_tile_spares/views-top/mlse_tile.lef
+
+# The spare check and the floorplan check on faulty copies, each of which must fail
+SPARE_FAULTS = build/spare-faults
+spares-check-faults:
+	@mkdir -p $(SPARE_FAULTS)
+	@for kind in cut moved master slvt; do \
+	  $(PYTHON) tests/cases/spares/bad_copy.py --kind $$kind --def $(SPARE_TILE_DEF) --out $(SPARE_FAULTS)/tile_$$kind.def > /dev/null || exit 1; \
+	  if $(PYTHON) scripts/spare_check.py --level tile --def $(SPARE_FAULTS)/tile_$$kind.def > $(SPARE_FAULTS)/tile_$$kind.log 2>&1; then \
+	    echo "spares-check-faults: FAIL, the spare check passed a tile copy of kind $$kind"; exit 1; fi; \
+	  echo "spare check on a tile copy, $$kind: $$(grep -m1 '^FAIL' $(SPARE_FAULTS)/tile_$$kind.log)"; \
+	done
+	@for kind in cut moved channel; do \
+	  $(PYTHON) tests/cases/spares/bad_copy.py --kind $$kind --def $(SPARE_TOP_DEF) --out $(SPARE_FAULTS)/top_$$kind.def \
+	    $$(test $$kind = moved && echo --dx 88 --dy 0) > /dev/null || exit 1; \
+	  if $(PYTHON) scripts/spare_check.py --level top --def $(SPARE_FAULTS)/top_$$kind.def \
+	    --lef build/mlse_tile_spares/views-top/mlse_tile.lef > $(SPARE_FAULTS)/top_$$kind.log 2>&1; then \
+	    echo "spares-check-faults: FAIL, the spare check passed a top copy of kind $$kind"; exit 1; fi; \
+	  echo "spare check on a top copy, $$kind: $$(grep -m1 '^FAIL' $(SPARE_FAULTS)/top_$$kind.log)"; \
+	done
+	@if $(PYTHON) scripts/check_floorplan.py --def $(SPARE_FAULTS)/tile_cut.def --config $(TILE_CONFIG) \
+	  --netlist $(TILE_RESULTS)/1_2_yosys.v > $(SPARE_FAULTS)/floorplan_cut.log 2>&1; then \
+	  echo "spares-check-faults: FAIL, the floorplan check passed a tile copy with a cut tie"; exit 1; fi
+	@echo "floorplan check on a tile copy, cut: $$(grep -m1 'FAIL' $(SPARE_FAULTS)/floorplan_cut.log)"
+	@echo "spares-check-faults: every faulty copy failed"

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_check import is_spare, judge_ties, read_lef, spare_line
+
 NORTH = re.compile(r"^(clk|rst_n|scan_en|tile_pos|scan_in|scan_out|sym_valid|sym_data|cfg_we|cfg_level)(\[\d+\])?$")
 SOUTH = re.compile(r"^dec_data(\[\d+\])?$")
 WEST = re.compile(r"^west_(lane|slot)_(in|out)\[\d+\]$")
@@ -103,11 +105,11 @@ def read_def(path):
 def read_netlist_cells(path):
     """Count the cells of a structural netlist by master."""
     cells = defaultdict(int)
-    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(")
+    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(")
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
-            if match:
+            if match and not is_spare(match.group(2)):
                 cells[match.group(1)] += 1
     return cells
 
@@ -234,10 +236,17 @@ def main():
                      f"{core_area:.1f} um2 is {utilization:.1f} % against {target:g} %"
                      + (f", masters not in the LEF: {' '.join(missing)}" if missing else ""))
     placed_area = 0.0
-    for master in design["components"].values():
+    spare_area = 0.0
+    for name, master in design["components"].items():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
-            placed_area += sizes[master][0] * sizes[master][1]
-    print(f"INFO  placed utilization {100.0 * placed_area / core_area:.1f} % with taps, buffers and repair", flush=True)
+            area = sizes[master][0] * sizes[master][1]
+            if is_spare(name):
+                spare_area += area
+            else:
+                placed_area += area
+    print(f"INFO  placed utilization {100.0 * placed_area / core_area:.1f} % with taps, buffers and repair"
+          + (f", {100.0 * (placed_area + spare_area) / core_area:.1f} % with the spares" if spare_area else ""),
+          flush=True)
 
     # Pin sides and layers
     sides = {"north": [], "south": [], "west": [], "east": []}
@@ -318,7 +327,8 @@ def main():
             if owner != "PIN":
                 connections[owner][pin] = net
     pin_nets = {pin: net for net, members in design["nets"].items() for owner, pin in members if owner == "PIN"}
-    flops = {name for name, master in design["components"].items() if re.match(r"(SDF|DFF|ASYNC_DFF)", master)}
+    flops = {name for name, master in design["components"].items()
+             if re.match(r"(SDF|DFF|ASYNC_DFF)", master) and not is_spare(name)}
     plain = sorted(name for name in flops if not design["components"][name].startswith("SDF"))
     on_chain = set()
     lengths = []
@@ -363,6 +373,18 @@ def main():
     checks.check("scan enable", not loose and flops,
                  f"{len(flops) - len(loose)} of {len(flops)} SE pins on scan_en, through buffers and inverter pairs"
                  + (f"; not, first: {' '.join(loose[:5])}" if loose else ""))
+
+    # Spares, left out of the scan counts
+    spares = {name: master for name, master in design["components"].items() if is_spare(name)}
+    if spares:
+        pins = {}
+        for lef in lefs:
+            read_lef(lef, pins)
+        inputs = {master: pins[master]["inputs"] for master in set(spares.values()) if master in pins}
+        clusters, spare_flops, misses = judge_ties(spares, connections, inputs)
+        checks.check("spares", not misses, spare_line(len(spares), clusters, spare_flops, misses))
+    else:
+        print("INFO  spares: none found", flush=True)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

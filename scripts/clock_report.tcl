@@ -56,6 +56,67 @@ if {[info exists ::env(CLOCK_DEF)]} {
 }
 puts "CLOCK: layout $layout"
 
+# Check the spares, which stay out of the clock's sinks
+# Every input of a spare must sit on its cluster's tie net, which the
+# cluster's tie-low cell drives.
+set spare_cells 0
+set spare_flops 0
+set spare_clusters [dict create]
+set spare_misses {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![regexp {^spare_c(\d+)_} $name -> cluster]} {
+    lappend spare_misses "$name names no cluster"
+    continue
+  }
+  dict set spare_clusters $cluster 1
+  if {[[$inst getMaster] isSequential]} {
+    incr spare_flops
+  }
+  set tie spare_c${cluster}_tielo
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {$net_name ne $tie} {
+      lappend spare_misses "$name/[$mterm getName] on $net_name, not $tie"
+    }
+  }
+}
+foreach cluster [lsort [dict keys $spare_clusters]] {
+  set tie spare_c${cluster}_tielo
+  set driver [[ord::get_db_block] findInst spare_c${cluster}_tielo_1]
+  set net_name "no such cell"
+  if {$driver ne "NULL"} {
+    set net [[$driver findITerm L] getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+  }
+  if {$net_name ne $tie} {
+    lappend spare_misses "spare_c${cluster}_tielo_1/L on $net_name, not $tie"
+  }
+}
+set spare_pins [expr {[llength $spare_misses] == 1 ? "1 pin" : "[llength $spare_misses] pins"}]
+if {$spare_cells == 0} {
+  set spare_line "none found"
+} elseif {[llength $spare_misses] == 0} {
+  set spare_line "[dict size $spare_clusters] clusters, $spare_cells cells, $spare_flops flops on no chain\
+    and no clock, every input on its cluster's tie net"
+} else {
+  set spare_line "[dict size $spare_clusters] clusters, $spare_cells cells, $spare_flops flops, $spare_pins off\
+    the cluster's tie net: [join [lrange $spare_misses 0 2] {; }]"
+}
+puts "CLOCK: spares: $spare_line"
+if {[llength $spare_misses]} {
+  lappend failures "spares: $spare_pins off the cluster's tie net, such as [lindex $spare_misses 0]"
+}
+
 # Read the constraints with the tree built
 set ::TIMING_MODE func
 set ::clock_tree_built 1
@@ -103,11 +164,11 @@ if {$parasitics eq "extract"} {
   lappend failures "placement estimates only, which are reported but never judged"
 }
 
-# Register clock pins, without the clock gates
+# Register clock pins, without the clock gates and the spares
 set pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend pins $pin
   }
 }
@@ -191,6 +252,7 @@ proc branch_head {pin} {
 set out [open $report_file w]
 puts $out "Clock insertion and skew: $layout"
 puts $out "Parasitics: $parasitics"
+puts $out "Spares: $spare_line"
 if {$judged} {
   puts $out [format "Window %s to %s ps, skew at most %s ps, %d register clock pins" \
     $window_low $window_high $skew_limit [llength $pins]]

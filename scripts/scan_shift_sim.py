@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+from spare_check import SPARE_NAME, is_spare, judge_ties, spare_line, tie_net
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
@@ -418,6 +420,8 @@ class Tracer:
         scan = 0
         other = 0
         for instance, master in design.masters.items():
+            if is_spare(instance):
+                continue
             if master in self.modules:
                 inner_scan, inner_other = self.scan_flops(master)
                 scan += inner_scan
@@ -428,6 +432,35 @@ class Tracer:
                 else:
                     other += 1
         return scan, other
+
+
+def check_spares(checks, tracer, module_name):
+    """Judge the spare cells of a module: each input on its cluster's tie net."""
+    design = tracer.design(module_name)
+    module = tracer.modules[module_name]
+    masters = {instance: master for master, instance, _ in module.instances if is_spare(instance)}
+    if not masters:
+        print(f"Spares in {module_name}: none found", flush=True)
+        return
+    connections = {}
+    for master, instance, pins in module.instances:
+        if instance not in masters:
+            continue
+        match = SPARE_NAME.match(instance)
+        tie = tie_net(match.group(1)) if match else None
+        tie_root = design.find((tie, None))
+        connections[instance] = {}
+        for pin, bits in pins.items():
+            if len(bits) != 1:
+                continue
+            if bits[0][0] == "'":
+                connections[instance][pin] = f"constant {bits[0][1]}"
+                continue
+            root = design.find(bits[0])
+            connections[instance][pin] = tie if root == tie_root else pin_label(root)
+    inputs = {master: tracer.cells[master].inputs() for master in set(masters.values()) if master in tracer.cells}
+    clusters, flops, misses = judge_ties(masters, connections, inputs)
+    checks.check(f"spares in {module_name}", not misses, spare_line(len(masters), clusters, flops, misses))
 
 
 # Tools
@@ -450,7 +483,7 @@ def write_netlist(router, database, netlist, folder):
     print(f"Wrote {netlist} from {database} in {seconds:.0f} s", flush=True)
 
 
-def simulation_copy(netlist, folder):
+def simulation_copy(netlist, folder, level):
     """Copy a netlist with every instance renamed, because the simulator refuses an instance named as a net."""
     keywords = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
     pattern = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()")
@@ -461,7 +494,7 @@ def simulation_copy(netlist, folder):
         name = match.group(4).lstrip("\\")
         return f"{match.group(1)}{match.group(2)}{match.group(3)}\\{name}__cell {match.group(5).lstrip()}"
 
-    copy = folder / f"sim_{pathlib.Path(netlist).name}"
+    copy = folder / f"sim_mlse_{level}.v"
     with open(netlist) as source, open(copy, "w") as target:
         for line in source:
             target.write(pattern.sub(rename, line))
@@ -582,6 +615,11 @@ def scan_checks(args, checks, folder):
     # Only the reset synchronizer's two stages stay plain flops
     checks.check("plain flops", other == PLAIN_FLOPS[args.level],
                  f"{other} flops without scan, {PLAIN_FLOPS[args.level]} expected")
+
+    # Spares stay off the counts, with every input on their cluster's tie net
+    for module_name in [level_module] + (["mlse_tile"] if args.level == "top" else []):
+        check_spares(checks, tracer, module_name)
+
     if not lengths:
         return
 
@@ -594,7 +632,9 @@ def scan_checks(args, checks, folder):
                "--top-module", "scan_shift_tb", "--Mdir", str(sim_folder), "-o", "scan_shift_tb"]
     if args.level == "top":
         command.append("+define+SCAN_TOP")
-    copies = [simulation_copy(path, folder) for path in netlists]
+    # Name each copy by its level, since both netlists may have the same file name
+    levels = ["tile", "top"] if args.level == "top" else ["tile"]
+    copies = [simulation_copy(path, folder, level) for path, level in zip(netlists, levels)]
     command += [str(path) for path in models + copies] + [str(ROOT / "tb" / "scan_shift_tb.sv")]
     print(f"Building the simulation in {sim_folder}", flush=True)
     code, seconds = run(command, folder / "build.log")

@@ -107,14 +107,84 @@ set tables [insertion_tables $model]
 read_liberty -corner $corner $model
 puts "TOP CLOCK: tile model $model"
 
-# Load the routed top
-set layout [setting CLOCK_DB]
-if {![file readable $layout]} {
-  fail "no layout $layout"
+# Load the routed top, from its database or from a DEF
+if {[info exists ::env(CLOCK_DEF)] && $::env(CLOCK_DEF) ne ""} {
+  set layout $::env(CLOCK_DEF)
+  if {![file readable $layout]} {
+    fail "no layout $layout"
+  }
+  read_lef [setting TECH_LEF]
+  foreach lef [concat [setting SC_LEF] [setting ADDITIONAL_LEFS " "]] {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  set layout [setting CLOCK_DB]
+  if {![file readable $layout]} {
+    fail "no layout $layout"
+  }
+  read_db $layout
 }
-read_db $layout
 set block [ord::get_db_block]
 puts "TOP CLOCK: layout $layout"
+
+# Check the spares, which stay out of the clock's sinks
+# Every input of a spare must sit on its cluster's tie net, which the
+# cluster's tie-low cell drives.
+set spare_cells 0
+set spare_flops 0
+set spare_clusters [dict create]
+set spare_misses {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![regexp {^spare_c(\d+)_} $name -> cluster]} {
+    lappend spare_misses "$name names no cluster"
+    continue
+  }
+  dict set spare_clusters $cluster 1
+  if {[[$inst getMaster] isSequential]} {
+    incr spare_flops
+  }
+  set tie spare_c${cluster}_tielo
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {$net_name ne $tie} {
+      lappend spare_misses "$name/[$mterm getName] on $net_name, not $tie"
+    }
+  }
+}
+foreach cluster [lsort [dict keys $spare_clusters]] {
+  set tie spare_c${cluster}_tielo
+  set driver [[ord::get_db_block] findInst spare_c${cluster}_tielo_1]
+  set net_name "no such cell"
+  if {$driver ne "NULL"} {
+    set net [[$driver findITerm L] getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+  }
+  if {$net_name ne $tie} {
+    lappend spare_misses "spare_c${cluster}_tielo_1/L on $net_name, not $tie"
+  }
+}
+set spare_pins [expr {[llength $spare_misses] == 1 ? "1 pin" : "[llength $spare_misses] pins"}]
+if {$spare_cells == 0} {
+  set spare_line "none found"
+} elseif {[llength $spare_misses] == 0} {
+  set spare_line "[dict size $spare_clusters] clusters, $spare_cells cells, $spare_flops flops on no chain\
+    and no clock, every input on its cluster's tie net"
+} else {
+  set spare_line "[dict size $spare_clusters] clusters, $spare_cells cells, $spare_flops flops, $spare_pins off\
+    the cluster's tie net: [join [lrange $spare_misses 0 2] {; }]"
+}
+puts "TOP CLOCK: spares: $spare_line"
 
 # Read the func constraints with the tree built
 set ::TIMING_MODE func
@@ -159,7 +229,7 @@ if {![file readable $spef]} {
 read_spef $spef
 puts "TOP CLOCK: parasitics $spef"
 
-# Sort the clock pins into the top's flops and the tiles
+# Sort the clock pins into the top's flops and the tiles, without the spares
 set flop_pins {}
 set tile_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -167,7 +237,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend tile_pins $pin
-  } elseif {![string match ICG* [$master getName]]} {
+  } elseif {![string match ICG* [$master getName]] && ![string match spare_* [$inst getName]]} {
     lappend flop_pins $pin
   }
 }
@@ -279,7 +349,11 @@ if {$judged} {
 foreach line $required_lines {
   puts $out "Required: $line"
 }
+puts $out "Spares: $spare_line"
 set misses {}
+if {[llength $spare_misses]} {
+  lappend misses "spares: $spare_pins off the cluster's tie net, such as [lindex $spare_misses 0]"
+}
 
 # Top flops
 set earliest_flop ""
