@@ -27,6 +27,7 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 # stand under another name, as a functional ECO's does.
 VIEWS_LEVELS ?= mlse_tile mlse_top
 VIEWS_TOP_NAME ?= mlse_top
+VIEWS_TILE_NAME ?= mlse_tile
 VIEWS_TILE_INPUTS ?= build/mlse_tile/views-top
 VIEWS_SIGNOFF ?= build/signoff
 VIEWS_TOP_GDS ?= build/mlse_top/flow/final.gds
@@ -34,7 +35,7 @@ VIEWS_TILE_DEF ?= build/mlse_tile/flow/final.def
 VIEWS_TOP_DEF ?= build/mlse_top/flow/final.def
 VIEWS_LAYOUTS ?= $(foreach level,mlse_tile mlse_top,build/$(level)/flow/results/asap7/$(level)/base/6_final.odb)
 tile_liberty_input = $(VIEWS_TILE_INPUTS)/mlse_tile_$(2)_$(1).lib
-signoff_name = $(if $(filter mlse_top,$(1)),$(VIEWS_TOP_NAME),$(1))
+signoff_name = $(if $(filter mlse_top,$(1)),$(VIEWS_TOP_NAME),$(if $(filter mlse_tile,$(1)),$(VIEWS_TILE_NAME),$(1)))
 signoff_db = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/layout/final.odb
 signoff_netlist = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/layout/final.v
 signoff_spef = $(VIEWS_SIGNOFF)/$(call signoff_name,$(1))/parasitics/$(call upper,$(2)).spef
@@ -53,7 +54,13 @@ VIEWS_TILE = $(addprefix $(VIEWS)/mlse_tile,.gds .lef .v .pg.v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/mlse_tile_$(corner).spef)
 VIEWS_TOP = $(addprefix $(VIEWS)/mlse_top,.gds .v .pg.v) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/mlse_top_$(corner).spef)
-VIEWS_ALL = $(if $(filter mlse_tile,$(VIEWS_LEVELS)),$(VIEWS_TILE)) $(if $(filter mlse_top,$(VIEWS_LEVELS)),$(VIEWS_TOP)) $(VIEWS_SDCS)
+VIEWS_ALL = $(if $(filter mlse_tile,$(VIEWS_LEVELS)),$(VIEWS_TILE)) $(if $(filter mlse_top,$(VIEWS_LEVELS)),$(VIEWS_TOP)) $(VIEWS_SDCS) \
+  $(VIEWS_SPARE_LISTS)
+
+# Spare lists of layouts that carry spare cells
+VIEWS_SPARES ?=
+VIEWS_SPARE_LISTS = $(if $(VIEWS_SPARES),$(foreach level,$(VIEWS_LEVELS),$(VIEWS)/$(level)_spares.tsv))
+VIEWS_SPARE_CHECK = $(foreach level,$(VIEWS_LEVELS),$(if $(VIEWS_SPARES),--spare-list $(level)=$(VIEWS)/$(level)_spares.tsv))
 
 VIEWS_INPUTS = $(VIEWS_TILE_INPUTS)/mlse_tile.gds $(VIEWS_TILE_INPUTS)/mlse_tile.lef \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call tile_liberty_input,$(mode),$(corner)))) \
@@ -79,6 +86,7 @@ views-check:
 	@VIEWS_KIT_LEF="$(KIT_LEF)" $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(call kit_liberty,$(call upper,$(corner)))") \
 	  $(VIEWS_PYTHON) scripts/read_views.py --views $(VIEWS) --out $(VIEWS_CHECK) \
 	    --tile-views $(VIEWS_TILE_VIEWS) --levels "$(VIEWS_LEVELS)" --signoff-name mlse_top=$(VIEWS_TOP_NAME) \
+	    --signoff-name mlse_tile=$(VIEWS_TILE_NAME) $(VIEWS_SPARE_CHECK) \
 	    --def $(VIEWS_SIGNOFF)/$(VIEWS_TOP_NAME)/layout/final.def --signoff $(VIEWS_SIGNOFF) --signoff-sdc $(VIEWS_SIGNOFF_SDC) \
 	    --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CHECK_CORNERS)" \
 	    --timer $(VIEWS_TIMER) --jobs $(VIEWS_JOBS) --threads $(VIEWS_THREADS) \
@@ -92,6 +100,22 @@ ECO1_VIEWS_SETTINGS = VIEWS=$(ECO1_VIEWS) VIEWS_CHECK=build/views-check-mlse_top
   VIEWS_LEVELS=mlse_top VIEWS_TOP_NAME=mlse_top_eco1 VIEWS_TILE_VIEWS=$(VIEWS) \
   VIEWS_TOP_GDS=build/mlse_top_eco1/flow/final.gds VIEWS_TOP_DEF=build/mlse_top_eco1/flow/final.def \
   VIEWS_LAYOUTS=build/mlse_top_eco1/flow/results/asap7/mlse_top/base/6_final.odb
+
+# Views of release 1.4, the spare tile and the spare top, with their spare lists
+SPARES_VIEWS ?= build/views-spares
+SPARES_VIEWS_SETTINGS = VIEWS=$(SPARES_VIEWS) VIEWS_CHECK=build/views-check-spares VIEWS_LOGS=build/views-logs-spares \
+  VIEWS_TILE_NAME=mlse_tile_spares VIEWS_TOP_NAME=mlse_top_spares VIEWS_SPARES=1 \
+  VIEWS_TILE_INPUTS=build/mlse_tile_spares/views-top \
+  VIEWS_TOP_GDS=build/mlse_top_spares/flow/final.gds VIEWS_TILE_DEF=build/mlse_tile_spares/flow/final.def \
+  VIEWS_TOP_DEF=build/mlse_top_spares/flow/final.def \
+  VIEWS_LAYOUTS="build/mlse_tile_spares/flow/results/asap7/mlse_tile/base/6_final.odb build/mlse_top_spares/flow/results/asap7/mlse_top/base/6_final.odb"
+
+.PHONY: spares-views spares-views-check
+spares-views:
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) $(SPARES_VIEWS_SETTINGS) handoff-views
+
+spares-views-check:
+	$(MAKE) --no-print-directory -f $(VIEWS_MK) $(SPARES_VIEWS_SETTINGS) views-check
 
 .PHONY: eco1-views eco1-views-check
 eco1-views:
@@ -154,6 +178,16 @@ $(VIEWS)/$(1).pg.v: $(call signoff_db,$(1)) scripts/handoff_netlist.tcl
 
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call level_rule,$(level))))
+
+# List each level's spares with the nearest chain hop on one clock leaf
+$(VIEWS)/mlse_tile_spares.tsv: $(VIEWS_TILE_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(VIEWS_PYTHON) scripts/spare_list.py --def $(VIEWS_TILE_DEF) --level mlse_tile $(addprefix --lef ,$(KIT_LEF)) --out $@
+
+$(VIEWS)/mlse_top_spares.tsv: $(VIEWS_TOP_DEF) $(VIEWS_TILE_INPUTS)/mlse_tile.lef scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(VIEWS_PYTHON) scripts/spare_list.py --def $(VIEWS_TOP_DEF) --level mlse_top \
+	  $(addprefix --lef ,$(KIT_LEF) $(VIEWS_TILE_INPUTS)/mlse_tile.lef) --out $@
 
 define spef_rule
 $(VIEWS)/$(1)_$(2).spef: $(call signoff_spef,$(1),$(2))

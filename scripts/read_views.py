@@ -12,7 +12,10 @@ import sys
 import time
 from pathlib import Path
 
+import spare_list
+
 LEVELS = ("mlse_tile", "mlse_top")
+STEPS = ("gds", "floorplan", "netlists", "spares", "timing")
 SLACK_LIMIT_PS = 1.0
 TILE_COUNT = 16
 
@@ -255,6 +258,97 @@ def components(path):
     raise RuntimeError(f"{path}: no COMPONENTS section")
 
 
+# Spare lists against each level's layout
+def read_spare_lists(check, args):
+    check.write()
+    if not args.spare_lists:
+        check.write("Spare lists: not read, as no --spare-list was given")
+        return
+    check.write("Spare lists (parsed, against each level's DEF of the sign-off)")
+    for level, path in sorted(args.spare_lists.items()):
+        def_path = signoff_folder(args, level) / "layout" / "final.def"
+        lef = list(args.kit_lef) + ([str(view(args, "mlse_tile.lef"))] if level == "mlse_top" else [])
+        layout, macros = spare_list.read_layout(def_path, lef)
+        failures = len(check.failures)
+        lines = path.read_text().splitlines()
+        if not lines or not lines[0].startswith("# "):
+            check.fail(f"{path}:1: no title line")
+        if len(lines) < 2 or lines[1].split("\t") != spare_list.COLUMNS:
+            check.fail(f"{path}:2: header is not {' '.join(spare_list.COLUMNS)}")
+        rows = []
+        for number, line in enumerate(lines[2:], 3):
+            row = dict(zip(spare_list.COLUMNS, line.split("\t")))
+            try:
+                if len(line.split("\t")) != len(spare_list.COLUMNS):
+                    raise ValueError
+                point = (round(float(row["x_um"]) * layout.units), round(float(row["y_um"]) * layout.units))
+                float(row["hop_distance_um"])
+            except ValueError:
+                check.fail(f"{path}:{number}: unread line: {line[:100]}")
+                continue
+            rows.append((number, row, point))
+
+        # Hold every row to its placed instance
+        clusters = {}
+        for number, row, point in rows:
+            name = row["instance"]
+            match = spare_list.SPARE_NAME.match(name)
+            if not match or f"c{match.group(1)}" != row["cluster"]:
+                check.fail(f"{path}:{number}: {name} is listed in cluster {row['cluster']}")
+            clusters.setdefault(row["cluster"], []).append((number, row))
+            placed = layout.components.get(name)
+            if placed is None:
+                check.fail(f"{path}:{number}: {name} is not in {def_path}")
+            elif tuple(placed) != (row["cell"], point[0], point[1], row["orientation"]):
+                check.fail(f"{path}:{number}: {name} is listed as {row['cell']} at ({row['x_um']}, {row['y_um']}) "
+                           f"{row['orientation']}, placed as {placed[0]} at ({placed[1] / layout.units:.3f}, "
+                           f"{placed[2] / layout.units:.3f}) {placed[3]}")
+        listed = [row["instance"] for _, row, _ in rows]
+        for name in sorted({name for name in listed if listed.count(name) > 1}):
+            check.fail(f"{path}: {name} is listed more than once")
+        for name in sorted({name for name in layout.components if name.startswith("spare_")} - set(listed)):
+            check.fail(f"{path}: {name} is placed in {def_path} but not listed")
+
+        # Check each cluster's cells and its hop
+        if len(clusters) != spare_list.CLUSTER_COUNTS[level]:
+            check.fail(f"{path}: {len(clusters)} clusters, expected {spare_list.CLUSTER_COUNTS[level]}")
+        farthest = 0.0
+        for cluster, members in sorted(clusters.items()):
+            wanted = {f"spare_{cluster}_{suffix}": master for suffix, master in spare_list.CLUSTER_CELLS.items()}
+            cells = {row["instance"]: row["cell"] for _, row in members}
+            if cells != wanted:
+                wrong = sorted(set(wanted.items()) ^ set(cells.items()))
+                check.fail(f"{path}: cluster {cluster} does not hold its 15 cells: {wrong[:4]}")
+            hops = {tuple(row[key] for key in spare_list.COLUMNS[6:]) for _, row in members}
+            number = members[0][0]
+            if len(hops) != 1:
+                check.fail(f"{path}:{number}: the rows of cluster {cluster} give {len(hops)} hops")
+                continue
+            launch, capture, leaf, distance = hops.pop()
+            flops = [flop for flop in (launch, capture) if flop in layout.components
+                     and not flop.startswith("spare_") and spare_list.is_scan_flop(macros[layout.components[flop][0]])]
+            if len(flops) != 2:
+                check.fail(f"{path}:{number}: hop of cluster {cluster}: {launch} or {capture} is no chain flop of {def_path}")
+                continue
+            traced, passed = spare_list.trace_launch(layout, macros, capture)
+            if traced != launch:
+                check.fail(f"{path}:{number}: hop of cluster {cluster}: the scan input of {capture} traces back to "
+                           f"{traced or passed}, not to {launch}")
+            clocks = [layout.pin_nets.get((flop, "CLK")) for flop in (launch, capture)]
+            if clocks != [leaf, leaf]:
+                check.fail(f"{path}:{number}: hop of cluster {cluster}: clock leaves {clocks[0]} and {clocks[1]}, listed {leaf}")
+            names = [name for name in layout.components if name.startswith(f"spare_{cluster}_")]
+            if names:
+                centres = [spare_list.centre(layout, macros, name) for name in names]
+                point = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+                measured = spare_list.hop_distance(layout, macros, point, (launch, capture))
+                farthest = max(farthest, measured)
+                if abs(measured - float(distance)) > 0.002:
+                    check.fail(f"{path}:{number}: hop of cluster {cluster} is {measured:.3f} um from the centre, listed {distance}")
+        check.write(f"  {path.name}: {len(rows)} cells in {len(clusters)} clusters against {def_path}, "
+                    f"{len(check.failures) - failures} problems, farthest hop {farthest:.3f} um from its cluster's centre")
+
+
 # One timing session: a level, mode and corner with either constraints
 def timing_session(args, views, level, mode, corner, kind):
     stem = f"{level}_{mode}_{corner}_{kind}"
@@ -430,7 +524,8 @@ def stamp(path):
 def describe_inputs(check, views, args):
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     watched = ["views.mk", "constraints", "scripts/handoff_sdc.tcl", "scripts/handoff_netlist.tcl",
-               "scripts/read_views.py", "scripts/read_views_timing.tcl", "scripts/read_views_floorplan.tcl"]
+               "scripts/read_views.py", "scripts/read_views_timing.tcl", "scripts/read_views_floorplan.tcl",
+               "scripts/spare_list.py"]
     changed = subprocess.run(["git", "status", "--porcelain", "--", *watched], capture_output=True, text=True).stdout.split("\n")
     changed = [line[3:] for line in changed if line.strip()]
     check.write(f"Commit {commit or 'unknown'}, "
@@ -448,6 +543,7 @@ def describe_inputs(check, views, args):
     if args.tile_views != views:
         paths += sorted(path for path in args.tile_views.iterdir()
                         if path.name.startswith("mlse_tile") and path.name in expected_views([], args.modes, args.corners))
+    paths += sorted(path for path in args.spare_lists.values() if path.parent.resolve() != views.resolve() and path.is_file())
     for path in paths:
         note = ""
         if path.suffix == ".sdc":
@@ -474,6 +570,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layouts", default="", help="layout databases whose dates the report gives")
+    parser.add_argument("--spare-list", action="append", default=[], metavar="LEVEL=PATH",
+                        help="spare list of a level, read back against the level's DEF of the sign-off")
+    parser.add_argument("--steps", default=" ".join(STEPS), help=f"steps to run (default: {' '.join(STEPS)})")
     args = parser.parse_args()
     args.modes = args.modes.split()
     args.corners = args.corners.split()
@@ -483,6 +582,12 @@ def main():
         parser.error(f"--levels takes some of {' '.join(LEVELS)}")
     args.tile_views = args.tile_views or args.views
     args.signoff_names = dict(item.split("=", 1) for item in args.signoff_name)
+    args.spare_lists = {level: Path(path) for level, path in (item.split("=", 1) for item in args.spare_list)}
+    if set(args.spare_lists) - set(LEVELS):
+        parser.error(f"--spare-list takes LEVEL=PATH with LEVEL one of {' '.join(LEVELS)}")
+    args.steps = args.steps.split()
+    if not args.steps or set(args.steps) - set(STEPS):
+        parser.error(f"--steps takes some of {' '.join(STEPS)}")
     args.scripts = Path(__file__).resolve().parent
     args.kit_lef = os.environ.get("VIEWS_KIT_LEF", "").split()
     args.liberty = {corner: os.environ.get(f"VIEWS_LIBERTY_{corner}", "").split() for corner in args.corners}
@@ -498,6 +603,8 @@ def main():
     missing += [path for path in args.kit_lef + [str(args.def_file), args.signoff_sdc]
                 if not Path(path).is_file()]
     missing += [path for corner in args.corners for path in args.liberty[corner] if not Path(path).is_file()]
+    missing += [str(path) for level, list_path in args.spare_lists.items()
+                for path in (list_path, signoff_folder(args, level) / "layout" / "final.def") if not path.is_file()]
     if not args.kit_lef or not all(args.liberty.values()):
         missing.append("the kit's LEF or Liberty list (VIEWS_KIT_LEF, VIEWS_LIBERTY_<corner>)")
     for name in missing:
@@ -505,26 +612,37 @@ def main():
     if not missing:
         gds_figures = {}
         steps = [
-            ("reading the GDS files", lambda: gds_figures.update(read_gds(check, args))),
-            ("reading the abstract into the top's floorplan", lambda: read_floorplan(check, args.views, args, gds_figures)),
-            ("reading the netlists with supplies", lambda: read_supply_netlists(check, args)),
-            (f"timing {len(args.levels) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time",
+            ("gds", "reading the GDS files", lambda: gds_figures.update(read_gds(check, args))),
+            ("floorplan", "reading the abstract into the top's floorplan", lambda: read_floorplan(check, args.views, args, gds_figures)),
+            ("netlists", "reading the netlists with supplies", lambda: read_supply_netlists(check, args)),
+            ("spares", "reading the spare lists", lambda: read_spare_lists(check, args)),
+            ("timing", f"timing {len(args.levels) * len(args.modes) * len(args.corners) * 2} sessions, {args.jobs} at a time",
              lambda: (args.out / "timing.json").write_text(json.dumps(read_timing(check, args.views, args), indent=1) + "\n")),
         ]
-        for title, step in steps:
+        for key, title, step in steps:
+            if key not in args.steps:
+                log(f"{title}: not run")
+                continue
             log(title)
             try:
                 step()
             except Exception as error:
                 check.fail(f"{title}: {type(error).__name__}: {error}")
+        left_out = [key for key in STEPS if key not in args.steps]
+        if left_out:
+            check.write()
+            check.write(f"Not run, as --steps leaves them out: {', '.join(left_out)}")
 
     check.write()
     if check.failures:
         check.write(f"FAILED: {len(check.failures)} problems")
         for failure in check.failures:
             check.write(f"  {failure}")
+    elif set(args.steps) != set(STEPS):
+        check.write(f"PASSED the steps run ({' '.join(args.steps)}); not run: {' '.join(key for key in STEPS if key not in args.steps)}")
     else:
-        check.write(f"PASSED: every view read, the stand-alone SDCs within {SLACK_LIMIT_PS:g} ps of the project's")
+        check.write(f"PASSED: every view read, the stand-alone SDCs within {SLACK_LIMIT_PS:g} ps of the project's"
+                    + (f", the spare lists of {' '.join(sorted(args.spare_lists))} as placed" if args.spare_lists else ""))
     report = args.out / "report.txt"
     report.write_text("\n".join(check.lines) + "\n")
     print("\n".join(check.lines))
