@@ -435,6 +435,139 @@ pattern for release 1.2 must be regenerated for them. Every new flop is
 clocked from the ungated clock, as the valid pipeline is, so shifting and
 capture need nothing new.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells to release 1.2's tile and to release 1.3's top,
+so that you can make a small fix in metal only after the base masks are cut.
+No logic, port, pin, clock or scan connection changes.
+
+The spares stand in clusters of 15 LVT cells. ``NN`` is the cluster's
+two-digit number:
+
+=====================================  ========================  ==============
+Instance                               Cell                      Inputs
+=====================================  ========================  ==============
+``spare_cNN_inv_1``, ``_2``            ``INVx1_ASAP7_75t_L``     A
+``spare_cNN_buf_1``                    ``BUFx4_ASAP7_75t_L``     A
+``spare_cNN_dly_1``                    ``HB1xp67_ASAP7_75t_L``   A
+``spare_cNN_nand2_1``, ``_2``          ``NAND2xp5_ASAP7_75t_L``  A, B
+``spare_cNN_nor2_1``, ``_2``           ``NOR2xp33_ASAP7_75t_L``  A, B
+``spare_cNN_aoi22_1``                  ``AOI22xp5_ASAP7_75t_L``  A1, A2, B1, B2
+``spare_cNN_oai22_1``                  ``OAI22xp5_ASAP7_75t_L``  A1, A2, B1, B2
+``spare_cNN_xor2_1``                   ``XOR2xp5_ASAP7_75t_L``   A, B
+``spare_cNN_ao22_1``                   ``AO22x1_ASAP7_75t_L``    A1, A2, B1, B2
+``spare_cNN_flop_1``                   ``SDFHx1_ASAP7_75t_L``    D, SI, SE, CLK
+``spare_cNN_tielo_1``                  ``TIELOx1_ASAP7_75t_L``   none
+``spare_cNN_tiehi_1``                  ``TIEHIx1_ASAP7_75t_L``   none
+=====================================  ========================  ==============
+
+Every input of a cluster is on its tie net ``spare_cNN_tielo``, which the
+tie-low cell drives, and every other output is open. The flop is the design's
+scan flop and is on no chain and no clock net. Every spare is dont_touch.
+
+=========  ==========  ========================================================
+Level      Clusters    Placement
+=========  ==========  ========================================================
+mlse_tile  c00 to c23  two columns at x = 9.6 and 27.6 um, clear of the clock
+                       trunk, in twelve rows 15.0 um apart, with c00 at the
+                       bottom left and the even numbers in the west column
+mlse_top   c00 to c15  the north band, one above each tile
+mlse_top   c16 to c19  the north band, around the configuration decoder above
+                       tiles 7 and 8
+mlse_top   c20 to c35  the south band, one below each tile
+=========  ==========  ========================================================
+
+The clusters are placed so that every cell of the tile lies within 19 um
+(Manhattan) of a cluster's centre, and every cell in a band of the top within
+40 um of a cluster in the same band. The channels between the tiles hold no
+spares.
+
+The hand-off views of release 1.4 are in ``build/views-spares/``: the spare
+tile's and the spare top's views, named as in ``build/views/``, and the two
+spare lists below. Releases 1.2 and 1.3 still build, and ``make signoff``
+writes their views as before.
+
+Finding a spare
+~~~~~~~~~~~~~~~
+
+Each level's spare list is a hand-off view, ``mlse_tile_spares.tsv`` and
+``mlse_top_spares.tsv``. It holds one row for each spare cell:
+
+===================  ==========================================================
+Column               Contents
+===================  ==========================================================
+``instance``         the spare's instance name
+``cell``             its cell
+``x_um``, ``y_um``   the lower-left corner of the placed cell
+``orientation``      its orientation in the DEF
+``cluster``          the cluster, ``c00`` onwards
+``hop_launch``       the launching flop of the cluster's nearest chain hop
+                     whose two flops share a clock leaf
+``hop_capture``      the capturing flop of that hop
+``hop_clock_leaf``   the clock leaf net of both flops
+``hop_distance_um``  the Manhattan distance from the cluster's centre to the
+                     farther flop of the hop
+===================  ==========================================================
+
+Every row of a cluster gives the same hop. The centre of a cluster is the
+mean of its 15 cells' centres. In the top, the hops are between the top's own
+flops, because the tiles are blocks there.
+``make views-check`` reads each list back against its level's layout.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A metal-only change may use every metal and via layer that the level routes
+on:
+
+=========  ============  ==========
+Level      Metal layers  Via layers
+=========  ============  ==========
+mlse_tile  M1 to M6      V1 to V5
+mlse_top   M1 to M7      V1 to V6
+=========  ============  ==========
+
+The base layers, from the wells up to V0, never change, so the cells of the
+change must all be spares that already stand in the layout. Take the spares
+from the cluster nearest the logic that you change.
+
+Before you use an input of a spare, cut it from the cluster's tie net. Leave
+every input that the change does not use on the tie net. The tie net is a
+constant zero, and the tie-high cell is a spare constant one, whose output
+``H`` drives nothing until a change needs it.
+
+Spare flops
+~~~~~~~~~~~
+
+Clock a used spare flop from the nearest leaf net of the clock that it needs.
+The leaf net of a flop is the net on its ``CLK`` pin, and every cluster's row
+gives one leaf in ``hop_clock_leaf``. Connect its ``SE`` pin to the scan
+enable net of the flops around it, or it will not shift.
+
+Stitch a used spare flop into its chain between two flops on its own leaf.
+The cluster's listed hop is such a place. Cut the capturing flop's ``SI`` from
+its net, connect that net to the spare flop's ``SI``, and connect the spare
+flop's ``QN`` to the capturing flop's ``SI``. Where the spare flop cannot
+share a leaf with both of its neighbours, feed its ``SI`` through the
+cluster's delay cell ``spare_cNN_dly_1``. The tile's chains often change leaf,
+and a hop across a leaf change has little hold margin in shift, so a spare
+flop stitched across leaves without the delay cell can fail hold. Time hold
+in shift at FF after every such change.
+
+The spare flop adds one flop and one inversion to its chain, so the chain's
+length and output polarity change, and test patterns for that chain must be
+generated again.
+
+Changes in the tile
+~~~~~~~~~~~~~~~~~~~
+
+The sixteen tiles of the top are one layout. A change in the tile therefore
+applies to all sixteen copies, and to every tile that the chip places. A fix
+that only some positions need must depend on the position code ``tile_pos``.
+After a change in the tile, generate the tile's models and parasitics again
+and time the top with them.
+
 What is not signed off
 ----------------------
 

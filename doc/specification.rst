@@ -265,9 +265,10 @@ Clocks, resets and modes
 ------------------------
 
 There is one clock, ``clk``, from the lane clock. The modes are ``func`` (889
-ps) and ``shift`` (scan shift at 200 MHz, 5 ns). Every flop is a scan flop
-except the two stages of the reset synchronizer, which need an asynchronous
-clear that no ASAP7 scan flop has. ``scan_en`` is held at 0 in ``func`` and timed
+ps) and ``shift`` (scan shift at 200 MHz, 5 ns). Every flop but the two
+stages of the reset synchronizer and the spare flops (Spare cells) is on a
+chain. The synchronizer needs an asynchronous clear that no ASAP7 scan flop
+has, and the spare flops are on no clock net. ``scan_en`` is held at 0 in ``func`` and timed
 as an input in ``shift``. The test enable of every clock gate is ``scan_en``.
 
 The top has one scan chain for each tile. Chain ``i`` runs from ``scan_in[i]``
@@ -585,6 +586,81 @@ The worst setup path is the internal reset into tile 0. The code register's
 reset reads the internal reset register's output directly and slows it by
 about 23 ps, and the leaf copies load the clock branch above it by 9 ps, so
 that path has +33.2 ps where the frozen top has +73.1 ps.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to release 1.2's routed tile and release 1.3's
+routed top, so that a fix found after the base masks are cut can be made in
+metal only. They are added as a base-layer change on each routed database. No
+logic, port, pin, clock or scan connection changes, and releases 1.2 and 1.3
+still build to the same DEFs.
+
+Clusters
+~~~~~~~~
+
+A cluster holds 15 LVT cells of 1.37 um2 in all:
+
+====================  ==========================  =====  ====================
+Function              Cell                        Count  Instance names
+====================  ==========================  =====  ====================
+inverter              ``INVx1_ASAP7_75t_L``       2      ``inv_1``, ``inv_2``
+buffer                ``BUFx4_ASAP7_75t_L``       1      ``buf_1``
+hold delay            ``HB1xp67_ASAP7_75t_L``     1      ``dly_1``
+NAND2                 ``NAND2xp5_ASAP7_75t_L``    2      ``nand2_1``, ``nand2_2``
+NOR2                  ``NOR2xp33_ASAP7_75t_L``    2      ``nor2_1``, ``nor2_2``
+AOI22                 ``AOI22xp5_ASAP7_75t_L``    1      ``aoi22_1``
+OAI22                 ``OAI22xp5_ASAP7_75t_L``    1      ``oai22_1``
+XOR2                  ``XOR2xp5_ASAP7_75t_L``     1      ``xor2_1``
+AO22 (a mux with an   ``AO22x1_ASAP7_75t_L``      1      ``ao22_1``
+inverter)
+scan flop             ``SDFHx1_ASAP7_75t_L``      1      ``flop_1``
+tie-low               ``TIELOx1_ASAP7_75t_L``     1      ``tielo_1``
+tie-high              ``TIEHIx1_ASAP7_75t_L``     1      ``tiehi_1``
+====================  ==========================  =====  ====================
+
+An instance is named ``spare_cNN_`` followed by the name in the table, with
+``NN`` the cluster's number. Every input of a cluster, the flop's ``D``,
+``SI``, ``SE`` and ``CLK`` included, is on the net ``spare_cNN_tielo``, which
+the cluster's tie-low cell drives. Every output is left open, and the tie-high
+cell is a spare constant. The flop is on no chain and no clock net. Every
+spare cell and tie net is dont_touch.
+
+The tile has 24 clusters (360 cells) in two columns a quarter of the core's
+width in from each edge (x = 9.6 and 27.6 um, clear of the clock trunk in the
+middle) and twelve rows 15.0 um apart, numbered row by row from the bottom
+left. Every cell of the tile then lies within 19 um (Manhattan) of a cluster's
+centre. The top has 36 clusters (540 cells): ``c00`` to ``c15`` in the north
+band above the centres of tiles 0 to 15, ``c16`` to ``c19`` in the north band
+around the configuration decoder and the state-metric update above tiles 7
+and 8, and ``c20`` to ``c35`` in the south band below the centres of tiles 0 to
+15. Every top cell in a band lies within 40 um of a cluster in the same band,
+and the channels hold no spare.
+
+Stages
+~~~~~~
+
+The spares go in as scripted stages on each routed database (``make
+spares-tile`` and ``make spares-top``):
+
+#. The fill is removed.
+#. Each cell of a cluster takes the free site nearest its grid point from
+   which the router can reach every input pin. A site is passed over where an
+   M2 wire runs over a pin's only access tracks, or within line-end spacing of
+   the cell's own M2. A cell that finds no such site within 3 um looks up to
+   6 um away.
+#. The cells are created, every input is tied, and the cells and tie nets are
+   set dont_touch. Every start cell stays where it is.
+#. The tie nets are routed on M2 and M3 above their M1 pins in a scratch
+   session of the router. Every other net is held there as special wiring, so
+   it is an obstacle only, because a routing run on a routed layout moves
+   neighbouring wires and clock trunks even when they are fixed. Where the
+   router leaves a violation, the placement runs again with the spares kept
+   off that place, for up to six rounds.
+#. The tie routes are spliced into the layout's DEF, which is read back, and
+   the fill is placed again.
+#. The final report and GDS, as for the level itself. The spare top is laid
+   out with the spare tile's views.
 
 RTL freeze
 ----------
