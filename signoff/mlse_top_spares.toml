@@ -26,6 +26,10 @@ name = "mlse_tile"
 lef = "$tile_views/mlse_tile.lef"
 gds = "$tile_views/mlse_tile.gds"
 lib = { slow = "$tile_views/mlse_tile_ss.lib", typical = "$tile_views/mlse_tile_tt.lib", fast = "$tile_views/mlse_tile_ff.lib" }
+# The spare tile's own sign-off, which judged this GDS and gives each copy's
+# power; without it the check looks under the cell's name, at release 1.2's
+# tile.
+report = "build/signoff/mlse_tile_spares/report.json"
 
 [[mode]]
 name = "func"
