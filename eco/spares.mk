@@ -5,8 +5,10 @@ SPARE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_TILE_DEF = build/mlse_tile_spares/flow/final.def
 SPARE_TOP_DEF = build/mlse_top_spares/flow/final.def
+SPARE_TILE_GDS = build/mlse_tile_spares/flow/final.gds
+SPARE_TOP_GDS = build/mlse_top_spares/flow/final.gds
 
-.PHONY: signoff-tile-spares signoff-top-spares spares-tile-check spares-slvt-share spares-picture
+.PHONY: signoff-tile-spares signoff-top-spares spares-tile-check spares-slvt-share spares-picture merged-tile-check merged-tile-check-fault
 
 # Sign-off of the spare tile and the spare top
 signoff-tile-spares:
@@ -67,3 +69,17 @@ spares-check-faults:
 	  echo "spares-check-faults: FAIL, the floorplan check passed a tile copy with a cut tie"; exit 1; fi
 	@echo "floorplan check on a tile copy, cut: $$(grep -m1 'FAIL' $(SPARE_FAULTS)/floorplan_cut.log)"
 	@echo "spares-check-faults: every faulty copy failed"
+
+# The tile inside each top's GDS is the tile that the top is laid out with
+# The merge takes the tile's GDS from the top-use views; a copy from another
+# release's folder once put release 1.2's tile into the spare top.
+MERGED_PYTHON ?= $(or $(PYTHON_EXE),python3)
+merged-tile-check:
+	$(MERGED_PYTHON) scripts/merged_tile_check.py --top-gds build/mlse_top/flow/final.gds --tile-gds build/mlse_tile/flow/final.gds
+	$(MERGED_PYTHON) scripts/merged_tile_check.py --top-gds build/mlse_top_eco1/flow/final.gds --tile-gds build/mlse_tile/flow/final.gds
+	$(MERGED_PYTHON) scripts/merged_tile_check.py --top-gds $(SPARE_TOP_GDS) --tile-gds $(SPARE_TILE_GDS)
+
+# The check on a top with the other release's tile, which must fail
+merged-tile-check-fault:
+	! $(MERGED_PYTHON) scripts/merged_tile_check.py --top-gds build/mlse_top/flow/final.gds --tile-gds $(SPARE_TILE_GDS)
+	@echo "merged tile check: failed on release 1.2's top against the spare tile, as it should"

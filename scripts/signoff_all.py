@@ -59,6 +59,7 @@ JUDGE = [
     ("spares-slvt-share", SPARE_TOP, 1),
     ("spares-check", SPARE_TILE + SPARE_TOP, 1),
     ("spares-models", ["spares-tile-views"], 1),
+    ("merged-tile-check", TOP + ECO1 + SPARE_TOP, 1),
     ("scan-sim-tile", TILE, 4),
     ("scan-sim-top", TOP, 4),
     ("eco1-scan-sim", ECO1, 4),
