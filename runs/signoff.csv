@@ -47,3 +47,35 @@ mlse_top_eco1,setup_slack_ns,0.033233
 mlse_top_eco1,synth_cells,3030
 mlse_top_eco1,timed_endpoints,16388
 mlse_top_eco1,wire_length_um,242195
+mlse_tile_spares,bench_cycles,1631
+mlse_tile_spares,bench_latency_cycles,20
+mlse_tile_spares,bench_throughput_gbd,106.366
+mlse_tile_spares,cell_area_um2,4165.46
+mlse_tile_spares,core_area_um2,6505.95
+mlse_tile_spares,die_area_um2,6740.86
+mlse_tile_spares,excepted_endpoints,5788
+mlse_tile_spares,exceptions,5
+mlse_tile_spares,hold_slack_ns,0.005359
+mlse_tile_spares,max_delays_ns,2.928
+mlse_tile_spares,period_ns,0.889
+mlse_tile_spares,power_mw,28.0032
+mlse_tile_spares,setup_slack_ns,0.007716
+mlse_tile_spares,synth_cells,24587
+mlse_tile_spares,timed_endpoints,24229
+mlse_tile_spares,wire_length_um,177708
+mlse_top_spares,bench_cycles,1631
+mlse_top_spares,bench_latency_cycles,20
+mlse_top_spares,bench_throughput_gbd,106.366
+mlse_top_spares,cell_area_um2,1196.58
+mlse_top_spares,core_area_um2,138706
+mlse_top_spares,die_area_um2,140575
+mlse_top_spares,excepted_endpoints,8
+mlse_top_spares,exceptions,68
+mlse_top_spares,hold_slack_ns,0.007756
+mlse_top_spares,max_delays_ns,0.889
+mlse_top_spares,period_ns,0.889
+mlse_top_spares,power_mw,454.625
+mlse_top_spares,setup_slack_ns,0.033197
+mlse_top_spares,synth_cells,3030
+mlse_top_spares,timed_endpoints,16388
+mlse_top_spares,wire_length_um,242398
