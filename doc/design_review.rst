@@ -17,7 +17,10 @@ showed S11, which changed how the tile's timing models are written.
 Functional ECO 1, the output mapping packet of release 1.3, was reviewed in the
 same way before its RTL was written, which gave E1 to E5, its first layout
 showed E6, and its release run showed E7, a fault of the project's own flat
-timing check.
+timing check. The spare cells of release 1.4 were reviewed in the same way
+before their stages were written, which gave SP1 to SP4, and the development
+run of the spare stages (spares-1) showed SP5 to SP7, and the release run of
+release 1.4 showed SP8.
 
 Findings
 --------
@@ -435,6 +438,106 @@ decision of every block with the reference model.
        flat view (seen to stop with the old order on the ECO's top).
      - The flat timing check of both tops on release 1.3's layouts (run
        release-8).
+   * - SP1
+     - Spare flops fail the project's own scan and clock checks. With 24
+       spare scan flops a tile on no chain and their scan enable and clock
+       tied low, the scan shift simulation counts 4,464 of 4,488 scan flops
+       on chains, the floorplan check fails scan coverage and scan enable,
+       the clock reports find a clock pin with no rising arrival and stop,
+       and the frozen check's clock tree item may count the added flops.
+     - serious
+     - Every spare's name begins with ``spare_``. The scan shift simulation,
+       the floorplan check and both clock reports leave the spares out of
+       their counts, print them on a line of their own and fail if a spare
+       input is off its cluster's tie net. The scan target now reads: every
+       flop but the reset synchronizer and the spares is on a chain
+       (specification, Design for test). The spare flops are listed under
+       ``except`` of the frozen check with the reason.
+     - The four scripts on the spare layouts, and each once on a copy with
+       one spare input cut from its tie net, where each failed (run
+       spares-1); the frozen check of both spare sign-offs, which failed on
+       its clock tree item before the flops were excepted (run spares-1).
+   * - SP2
+     - Routing the tie nets can move the clock trunk and neighbouring wires,
+       and no planned check sees wires. The router's change mode on a
+       routed tile moves neighbours and clock trunks; one such reroute moved
+       slack by up to 7 ps, against a tile hold slack of +5.4 ps at FF and
+       an insertion of up to 223.2 of 230 ps.
+     - serious
+     - Only the tie nets are routed: every other net is held as special
+       wiring in a scratch session, and the tie wiring, on M1 to M3 inside
+       each cluster, is spliced into the layout (specification, Spare
+       cells). The frozen check keeps every layer from M4 up with its vias,
+       and a goal holds nets_rerouted at most at the tie nets. A script
+       compares every arc of the spare tile's models with release 1.2's
+       within 1 ps.
+     - The frozen check and goals of both spare sign-offs, and ``make
+       spares-models`` (108 model pairs, largest difference 0.67 ps; a copy
+       with one hold value moved by 2 ps fails), run spares-1 and the
+       release run.
+   * - SP3
+     - A spare flop stitched into a tile chain in metal can miss hold in
+       shift. The tile's chains change clock leaf about 310 times, and at
+       FF about 29 ps of clock to output against about 3 ps of hold and
+       8 ps of uncertainty fail where the capture leaf is about 18 ps later.
+     - minor
+     - Each cluster has a hold delay cell. The spare list gives each
+       cluster's nearest chain hop whose two flops share a clock leaf, and
+       the integration notes say to stitch a used spare flop there or behind
+       the delay cell.
+     - The spare list views of both levels and their read-back in the views
+       check, which fails on a list with a wrong location or a hop reversed.
+   * - SP4
+     - Signing off five configurations one after the other takes about six
+       hours, and leaving the earlier releases out of ``make signoff`` would
+       drop the ECO top's sign-off.
+     - minor
+     - ``make signoff`` keeps all five configurations and runs its steps as
+       a graph within the machine's cores and memory, sign-offs side by
+       side where they share no files, one top at a time through its
+       mutant check, whose proofs take about 28 GB.
+     - The release run's record with each step's time (release-9).
+   * - SP5
+     - The rule that copies the tile's abstract and GDS into the top-use
+       views named release 1.2's tile folder, so the spare top's GDS merged
+       release 1.2's tile and not the spare tile.
+     - serious
+     - The rule copies from the level's own tile folder.
+     - ``make merged-tile-check``, a step of ``make signoff``: the tile cell
+       in each top's GDS has the instances and shapes of the tile's own
+       GDS. It passes on all three tops and fails on release 1.2's top
+       against the spare tile (``make merged-tile-check-fault``).
+   * - SP6
+     - The frozen check leaves the cells under ``except`` out of
+       ``cells_added``, so with the 24 tile and 36 top spare flops excepted
+       the count is 336 and 504, not the spare lists' 360 and 540.
+     - minor
+     - The goals ask for 336 and 504, with the reason in the
+       configurations; the spare check counts all 360 and 540 spares.
+     - The frozen check and goals of both spare sign-offs (run spares-1).
+   * - SP7
+     - A spare placed in the nearest free site can have an input pin that
+       the router cannot reach: an M2 wire of a routed net over the pin's
+       only access tracks, or the line-end spacing to the cell's own M2.
+       The first placement of the tile left 21 such routing violations.
+     - minor
+     - The placement passes over such sites and looks up to 6 um away, and
+       where the router still leaves a violation, the placement runs again
+       with the spares kept off that place, for up to six rounds
+       (specification, Spare cells).
+     - The spare stages' rounds (tile 21, 8, 1, 0 violations; top 4, 0) and
+       DRC of both spare sign-offs (run spares-1).
+   * - SP8
+     - The top's levels check finds a hardened block's own sign-off under the
+       block's cell name. The spare tile's cell is ``mlse_tile``, so the
+       spare top's check found release 1.2's tile run, which judged another
+       GDS, failed, and left the tiles' power out of the top's (6.57 mW
+       against the goal's 450.05 to 459.15 mW).
+     - serious
+     - The spare top's configuration names the spare tile's own sign-off
+       report with the tile's views.
+     - The spare top's sign-off: levels and power failed in the release run
+       (release-9) and passed run again with the report named (454.63 mW).
 
 Status of the covers
 --------------------
