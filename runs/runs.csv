@@ -59,3 +59,10 @@ eco1-1,ba67084,mlse_top_eco1,repair,-274.4,,-2.9,,,,cone inputs taken at their s
 release-8,75c5499,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff from a clean clone with --record: SIGNOFF PASS 26 checks; DEF identical to release-7 (e1226f89); 28672 placed cells; 28.0 mW
 release-8,75c5499,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff from a clean clone with --record: SIGNOFF PASS 28 checks; frozen top; DEF identical to release-7 (5dbb58b0); 454.4 mW
 release-8,75c5499,mlse_top_eco1,signoff,33.2,0.0,7.8,,0,1147.2,make signoff from a clean clone with --record: SIGNOFF PASS 29 checks; DEF d1e11156 as trial eco1-c; 399 cells added; 10968 placed cells; 454.6 mW; drop VDD 2.12% VSS 2.29%
+spares-1,6ed2d4a,mlse_tile_spares,signoff,7.7,0.0,5.4,,0,4165.5,development run: frozen failed on the clock tree item counting 24 spare flops; passed 19 of 19 with the flops excepted; 336 cells added; 24 nets rerouted
+release-9,045e536,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff of five configurations from a clean clone with --record: SIGNOFF PASS 27 checks; DEF e1226f89 as release 1.2
+release-9,045e536,mlse_top,signoff,57.6,0.0,6.1,,0,1101.6,make signoff of five configurations: SIGNOFF PASS 29 checks; DEF 5dbb58b0 as release 1.2
+release-9,045e536,mlse_top_eco1,signoff,33.2,0.0,7.8,,0,1147.2,make signoff of five configurations: SIGNOFF PASS 30 checks; DEF d1e11156 as release 1.3
+release-9,045e536,mlse_tile_spares,signoff,7.7,0.0,5.4,,0,4165.5,make signoff of five configurations: SIGNOFF PASS 28 checks; DEF 7158a7ad; 336 cells added (spare flops excepted); 24 nets rerouted; 28.003 mW
+release-9,045e536,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,make signoff of five configurations: SIGNOFF FAIL levels and goals (the check found release 1.2's tile run; power 6.57 mW)
+release-9,d46fd45,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,spare top's sign-off again with the spare tile's report named: SIGNOFF PASS 30 checks; DEF 87a9bbf1; 504 cells added; 36 nets rerouted; 454.62 mW
