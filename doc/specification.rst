@@ -662,6 +662,33 @@ spares-tile`` and ``make spares-top``):
 #. The final report and GDS, as for the level itself. The spare top is laid
    out with the spare tile's views.
 
+Figures
+~~~~~~~
+
+From the release run of release 1.4 (run release-9):
+
+==================================  ======================  ======================
+Figure                              Tile                    Top
+==================================  ======================  ======================
+clusters, cells                     24, 360                 36, 540
+spare area                          32.89 um2               49.34 um2
+share of the level's placed cells   1.24 % of 29,032        4.69 % of 11,508
+farthest cell from its grid point   7.70 um                 2.86 um
+worst reach to a cluster's centre   16.93 um (limit 19)     north 27.00 um, south
+                                                            24.28 um (limit 40)
+tie nets, all rerouted nets         24                      36
+cells added, frozen check           336 (spare flops        504 (the same)
+                                    excepted)
+power                               28.003 mW (+0.007 %)    454.62 mW (+0.007 %)
+setup SS, hold FF                   +7.7 ps, +5.4 ps        +33.2 ps, +7.8 ps
+clock insertion, skew at SS         180.5 to 223.2 ps,      452.7 ps, 88.3 ps
+                                    42.7 ps
+==================================  ======================  ======================
+
+Every timing and clock figure is within 1 ps of release 1.3's at the same
+level. The spare tile's models differ from release 1.2's by at most
+0.67 ps on any arc.
+
 RTL freeze
 ----------
 
