@@ -564,3 +564,12 @@ equivalence checker, its ``cells_added`` goal, the scan shift simulation of
 its layout and the lock check beside the frozen top's testbench. E7's cover,
 the flat timing check run again with the correction on release 1.3's layouts,
 gives the same nine misses on both tops (the pending items).
+
+The covers of SP1 to SP8 ran on the spare layouts in the development run
+(spares-1) and in the release run of release 1.4 (release-9): the scan shift
+simulation of both spare levels, the floorplan check of the spare tile, the
+clock reports of both, the spare check, the model comparison, the spare list
+views with their read-back, the merged tile check, and the frozen check and
+goals of both spare sign-offs. The faulty copies of SP1's and the spare
+check's covers were run in the development run; the merged tile check's
+faulty case on release-9's layouts.
