@@ -163,4 +163,29 @@ rerouted, the tie nets.
 The --release runs
 ------------------
 
-See the section below, written when they end.
+From a clean clone of ``359d8e8`` beside the lock, the layouts were built
+again (layout-tile 605 s, spares-tile 83 s, layout-top 105 s,
+layout-top-eco1 74 s, spares-tile-views 321 s, spares-top 105 s) to DEFs
+identical to this run's (``e1226f89``, ``5dbb58b0``, ``d1e11156``,
+``7158a7ad``, ``87a9bbf1``). Then ``signoff run --release`` started at both
+spare levels side by side:
+
+================  ================================================================
+Level             Verdict
+================  ================================================================
+mlse_tile_spares  SIGNOFF PASS, 29 passed, 1,020 s (record compared and passed)
+mlse_top_spares   SIGNOFF FAIL, 26 passed, 3,540 s: power, IR and levels stopped
+                  at 292 s on ``macro.report: there is no file
+                  build/signoff/mlse_tile_spares/report.json``, since the
+                  tile's run had not yet written it; goals and record then
+                  missed the power figure
+================  ================================================================
+
+Every other check of the spare top passed, DRC (3,535 s), LVS and mutants
+included. The fault is the order of the two runs, not the design: the top
+needs the tile's finished run. The five checks run again on the same build
+once the tile's run had ended (``--only power,ir,levels,goals,record``, not
+a release run) gave power 454.62 mW, IR and levels PASS and the record's
+compared figures PASS; goals lacked the figures of the checks left out. A
+whole ``--release`` run of the spare top after the tile's has not been run;
+release 1.4's top stays open until it passes.

@@ -66,3 +66,5 @@ release-9,045e536,mlse_top_eco1,signoff,33.2,0.0,7.8,,0,1147.2,make signoff of f
 release-9,045e536,mlse_tile_spares,signoff,7.7,0.0,5.4,,0,4165.5,make signoff of five configurations: SIGNOFF PASS 28 checks; DEF 7158a7ad; 336 cells added (spare flops excepted); 24 nets rerouted; 28.003 mW
 release-9,045e536,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,make signoff of five configurations: SIGNOFF FAIL levels and goals (the check found release 1.2's tile run; power 6.57 mW)
 release-9,d46fd45,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,spare top's sign-off again with the spare tile's report named: SIGNOFF PASS 30 checks; DEF 87a9bbf1; 504 cells added; 36 nets rerouted; 454.62 mW
+release-9,359d8e8,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --release from a clean clone beside the lock: SIGNOFF PASS 29 checks; record compared and passed
+release-9,359d8e8,mlse_top_spares,release,33.2,0.0,7.8,,0,1196.6,signoff run --release started beside the tile's: SIGNOFF FAIL power ir levels (no tile report yet at 292 s) goals record; every other check passed
