@@ -218,7 +218,7 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout's Python
 module, Verilator and Python 3.
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make ci` | the tests: function checks of both levels and of the ECO's patched copy with mutants and coverage, the tile through placement with its checks and proof, early constraint checks of both levels |
 | `make bench` | the testbench at segment lengths 6 and 8 |
 | `make cases` | regenerate the testbench vectors from the model |
@@ -252,6 +252,12 @@ layouts, the five whole sign-off runs with DRC, LVS, IR drop, power and gate-lev
 ECO's equivalence check, the own checks on the routed layouts (clock, SLVT,
 scan shift simulation, input arrivals, flat timing, floorplan rules) and the
 hand-off views.
+
+A release commit is checked with `signoff run signoff/LEVEL.toml --release`
+from a clean clone of it, once its layouts are built there. A top's power,
+IR and levels checks read its tile's finished sign-off report (the spare
+top's read `build/signoff/mlse_tile_spares/report.json`), so run the tile's
+configuration first and the top's after it has ended, never side by side.
 
 ## Documents
 
