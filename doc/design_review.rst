@@ -537,7 +537,9 @@ decision of every block with the reference model.
      - The spare top's configuration names the spare tile's own sign-off
        report with the tile's views.
      - The spare top's sign-off: levels and power failed in the release run
-       (release-9) and passed run again with the report named (454.63 mW).
+       (release-9) and passed run again with the report named (454.63 mW);
+       ``--release`` from a clean clone of the release commit, run after the
+       spare tile's had ended, passed with 31 checks (release-9).
 
 Status of the covers
 --------------------

@@ -186,6 +186,44 @@ included. The fault is the order of the two runs, not the design: the top
 needs the tile's finished run. The five checks run again on the same build
 once the tile's run had ended (``--only power,ir,levels,goals,record``, not
 a release run) gave power 454.62 mW, IR and levels PASS and the record's
-compared figures PASS; goals lacked the figures of the checks left out. A
-whole ``--release`` run of the spare top after the tile's has not been run;
-release 1.4's top stays open until it passes.
+compared figures PASS; goals lacked the figures of the checks left out.
+
+The --release runs again, in order
+----------------------------------
+
+From another clean clone of ``359d8e8`` beside the lock, with an empty build
+folder, the layouts were built again (layout-tile 545 s; then layout-top and
+layout-top-eco1 beside spares-tile and spares-tile-views; spares-top ended
+1,074 s after the start) to the same five DEFs (``e1226f89``, ``5dbb58b0``,
+``d1e11156``, ``7158a7ad``, ``87a9bbf1``). Then ``signoff run --release -j
+4`` ran at the spare tile and, once it had ended, at the spare top:
+
+================  ================================================================
+Level             Verdict
+================  ================================================================
+mlse_tile_spares  SIGNOFF PASS, 29 passed, 1,216 s (record compared and passed)
+mlse_top_spares   SIGNOFF PASS, 31 passed, 3,722 s (power 3 of 3 at 360 s, IR
+                  at 673 s, mutants at 1,996 s, DRC at 3,717 s on 284 of
+                  1,420 windows, levels 1 of 1, goals 8 of 8, record 18 of
+                  18)
+================  ================================================================
+
+The spare top's last lines::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=454.62 period_ns=0.889 setup_slack_ns=0.033197
+      hold_slack_ns=0.007756 timed_endpoints=16388 ...
+    SIGNOFF PASS mlse_top_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+The spare tile's::
+
+    figures: ... power_mw=28.003 period_ns=0.889 setup_slack_ns=0.007716
+      hold_slack_ns=0.005359 timed_endpoints=24229 ...
+    SIGNOFF PASS mlse_tile_spares: 29 passed; not applicable: macros, antenna,
+      rebuilt, levels, faults
+
+Release 1.4 passes ``--release`` at both spare levels. The first pair's
+failure stays recorded above; its cause was the order of the runs.

@@ -68,3 +68,5 @@ release-9,045e536,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,make signoff of
 release-9,d46fd45,mlse_top_spares,signoff,33.2,0.0,7.8,,0,1196.6,spare top's sign-off again with the spare tile's report named: SIGNOFF PASS 30 checks; DEF 87a9bbf1; 504 cells added; 36 nets rerouted; 454.62 mW
 release-9,359d8e8,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --release from a clean clone beside the lock: SIGNOFF PASS 29 checks; record compared and passed
 release-9,359d8e8,mlse_top_spares,release,33.2,0.0,7.8,,0,1196.6,signoff run --release started beside the tile's: SIGNOFF FAIL power ir levels (no tile report yet at 292 s) goals record; every other check passed
+release-9,359d8e8,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --release again from another clean clone beside the lock: SIGNOFF PASS 29 checks in 1216 s; record compared and passed
+release-9,359d8e8,mlse_top_spares,release,33.2,0.0,7.8,,0,1196.6,signoff run --release after the tile's had ended: SIGNOFF PASS 31 checks in 3722 s; power 454.62 mW

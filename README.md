@@ -31,8 +31,9 @@ minutes) built every level and gave SIGNOFF PASS for the tile, the frozen
 top, the ECO's top and the spare tile; the spare top's sign-off failed there
 on a fault of its configuration (its levels check found release 1.2's tile
 run; design review SP8) and passed when run again on `d46fd45` with the
-spare tile's report named. `signoff run --release` gives SIGNOFF PASS for the
-spare tile; the spare top's release run is still open (see Release). One target of the project's own checks
+spare tile's report named. `signoff run --release` from a clean clone of
+`359d8e8` gives SIGNOFF PASS for the spare tile (29 checks) and, run after
+the tile's, for the spare top (31 checks). One target of the project's own checks
 is still missed, at every top (flat against model timing).** The spares' tie
 nets are the only nets rerouted (24 and 36), every layer from M4 up is kept,
 and every timing and clock figure stays within 1 ps of release 1.3's.
@@ -87,7 +88,7 @@ spare top's sign-off figures from its second run there).
 | Target | Limit | Tile 1.0 | Tile 1.1 to 1.3 | Top 1.0 | Top 1.1 | Top 1.2 (and frozen in 1.3) | Top 1.3 (ECO) | Tile 1.4 (spares) | Top 1.4 (spares) |
 |---|---|---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 28 checks | PASS, 30 checks |
-| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks; 1.3: PASS, 27 checks | FAIL, record only | PASS, 29 checks | 1.2: PASS, 29 checks; 1.3: PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | FAIL: started beside the tile's, so its power, IR and levels checks found no tile report; open |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks; 1.3: PASS, 27 checks | FAIL, record only | PASS, 29 checks | 1.2: PASS, 29 checks; 1.3: PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 31 checks (a first run, started beside the tile's, failed: its power, IR and levels checks found no tile report yet) |
 | Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | | | 106.37 GBd in both codes | 106.37 GBd | 106.37 GBd |
 | Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | | | 20 cycles in both codes | 20 cycles | 20 cycles |
 | Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) | +57.6 ps (+245.1 ps) | +33.2 ps (+242.7 ps) | +7.7 ps (+68.8 ps) | +33.2 ps (+242.7 ps) |
@@ -181,8 +182,11 @@ and passed); the spare top SIGNOFF FAIL, because both runs were started side
 by side and the top's power, IR and levels checks, at 292 s, found no report
 of the spare tile's run yet (it ended at 1,020 s), so goals and record missed
 the power figure. Every other check of the top passed, DRC, LVS and mutants
-included. The spare top's `--release` run after the tile's has not been run
-yet; it is open (run release-9).
+included. Both ran again in order from another clean clone of `359d8e8`
+beside the lock, with the layouts built there to the same five DEFs: the
+spare tile SIGNOFF PASS (29 checks, 1,216 s), then the spare top SIGNOFF
+PASS (31 checks, 3,722 s; power 454.62 mW, setup +33.2 ps, hold +7.8 ps;
+run release-9).
 
 Release 1.3 (run release-8): `make signoff` ran from a clean clone of
 `75c5499` with an empty build folder and `SIGNOFF_ARGS=--record`. It built
