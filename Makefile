@@ -123,7 +123,7 @@ ci-early-top:
 ci:
 	$(PYTHON) scripts/ci.py
 
-# Every level to GDS, then sign-off; the tile's whole run must come before the top's
+# Every level to GDS, then sign-off; each top's sign-off starts after its tile's has ended
 signoff:
 	$(PYTHON) scripts/signoff_all.py
 

@@ -19,9 +19,11 @@ SPARE_TILE = ["spares-tile"]
 SPARE_TOP = ["spares-top"]
 
 # Steps as (target, steps it needs, cores it takes)
-# The layouts are built in order of need, and each sign-off waits only for its
-# own layout. Sign-offs and checks share no output files, so any that are ready
-# run side by side within the machine's cores and memory.
+# The layouts are built in order of need. A tile's sign-off waits for its
+# layout. A top's sign-off waits for its layout and for its tile's sign-off to
+# end, since the top's levels, power and IR checks read the tile's finished
+# report. Other steps that are ready run side by side within the machine's
+# cores and memory.
 BUILD = [
     ("layout-tile", [], 8),
     ("layout-top", TILE, 8),
@@ -31,9 +33,9 @@ BUILD = [
     ("spares-top", ECO1 + ["spares-tile-views"], 8),
 ]
 SIGNOFF = [
-    ("signoff-top-spares", SPARE_TOP, 4),
-    ("signoff-top", TOP, 4),
-    ("signoff-top-eco1", ECO1, 4),
+    ("signoff-top-spares", SPARE_TOP + ["signoff-tile-spares"], 4),
+    ("signoff-top", TOP + ["signoff-tile"], 4),
+    ("signoff-top-eco1", ECO1 + ["signoff-tile"], 4),
     ("signoff-tile", TILE, 4),
     ("signoff-tile-spares", SPARE_TILE, 4),
 ]
