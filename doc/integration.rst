@@ -135,7 +135,7 @@ Every copy of the tile is the same layout, placed in R0 at the same height.
 Bit ``i`` of each west lane or slot pin stands at the height and on the layer
 of its east twin, so the pins of neighbouring tiles face each other across a
 channel and each bit crosses it in one straight wire on M4 or M6. The
-channels hold only these wires, repeaters, taps, fill and three pairs of M3
+channels hold only these wires, repeaters, taps, fill and four pairs of M3
 power straps. A mirrored tile would put its outputs against its neighbour's
 outputs, so the tile has no other orientation. The top ties each tile's
 position code ``tile_pos`` to the tile's number, 0 at the west end.
@@ -294,7 +294,7 @@ M9       vertical    2.0 um wide, 6 um pitch for each rail, VDD and
 M8       horizontal  the same widths and pitch
 M7       vertical    three pairs of 0.544 um across each tile, which
                      take the tile's M6 strap pins
-M3       vertical    three pairs of 0.378 um in each channel
+M3       vertical    four pairs of 0.378 um in each channel
 M1, M2   horizontal  rails along the rows of the bands and channels
 =======  ==========  ===============================================
 
@@ -383,6 +383,10 @@ synchronizer stages, which are on no chain, hold the released state at every
 capture. A pattern can then assert the internal reset through the value that
 it loads into the internal reset register. With ``rst_n`` low the synchronizer
 is cleared, and the internal reset register captures an asserted reset.
+After scan shift or capture, assert ``rst_n`` before functional traffic. Until
+that reset acts, every flop holds pattern data, the internal reset register
+and the valid pipeline included, and ``fec_valid`` and ``fec_data`` are
+undefined.
 
 Release 1.3: output mapping
 ---------------------------

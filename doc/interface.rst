@@ -74,8 +74,8 @@ Slots      Field
 60 to 95   ignored
 =========  ==============================================================
 
-Release 1.3 adds a second packet type, the output mapping packet, which
-selects the code of ``fec_data``:
+Release 1.3 adds, at both segment lengths, a second packet type, the output
+mapping packet, which selects the code of ``fec_data``:
 
 =========  ==============================================================
 Slots      Field
@@ -211,6 +211,10 @@ chain to ``scan_out[i]``.
 Chains invert on each scan flop, so a flush pattern leaves inverted where the
 chain holds an odd number of flops. The synchronizer stages are not on a
 chain. In functional mode ``scan_out`` carries the last flop of each chain.
+After scan shift or capture, assert ``rst_n`` before functional traffic: every
+flop holds pattern data, the internal reset register, the valid pipeline and
+the state metrics included, so ``fec_valid`` and ``fec_data`` are undefined
+until that reset acts (edge ``j+1`` under Reset).
 
 Tile ports
 ----------
