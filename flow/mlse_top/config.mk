@@ -76,10 +76,11 @@ export TOP_MIDDLE_DENSITY = 0.5
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export TOP_PIN_LAYER = M5
 export TOP_CLOCK_PIN = clk
-# Each chain's scan ports stand above its tile, since a chain runs through one
-# tile and the top's flops beside it; from the middle of the edge, scan_in took
-# 240 ps of repeaters to the row's ends.
-export TOP_TILE_BUSES = eq_data fec_data scan_in scan_out
+# The symbol and decision buses stand over their tile pins. The test pins stand
+# at the middle of the north edge with the clock, as the requirements ask; each
+# chain's pair on the side of its tile.
+export TOP_TILE_BUSES = eq_data fec_data
+export TOP_TEST_BUSES = scan_in scan_out
 export TOP_SOUTH_PINS = fec_*
 export TOP_MIDDLE_PIN_TRACKS = 4
 export TOP_PIN_GAP_TRACKS = 1

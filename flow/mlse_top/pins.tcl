@@ -86,9 +86,10 @@ proc put_pin {bterm edge x} {
     -location [list [expr {$x / double($pin_dbu)}] [expr {$y / double($pin_dbu)}]] -force_to_die_boundary
 }
 
-# Sort the ports into tile buses and middle pins
+# Sort the ports into tile buses, test pins and middle pins
 set middle_pins [dict create north {} south {}]
 set tile_pins {}
+set test_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] != "SIGNAL"} {
     continue
@@ -103,6 +104,8 @@ foreach bterm [$block getBTerms] {
   }
   if {[lsearch -exact $::env(TOP_TILE_BUSES) $bus] >= 0} {
     lappend tile_pins [list $bterm $edge]
+  } elseif {[lsearch -exact $::env(TOP_TEST_BUSES) $bus] >= 0} {
+    lappend test_pins [list $bterm $edge]
   } elseif {$bus == $::env(TOP_CLOCK_PIN)} {
     dict set middle_pins $edge [linsert [dict get $middle_pins $edge] 0 $bterm]
   } else {
@@ -123,6 +126,40 @@ foreach edge {north south} {
   puts "Placed [llength [dict get $middle_pins $edge]] pins at the middle of the $edge edge"
 }
 
+# Put the scan inputs and outputs at the middle too, each beside the others
+# Each chain's pair stands on the side of its tile, the pairs of the tiles
+# nearest the middle innermost, so that the chains' wires run out along the
+# edge without crossing.
+set test_sides [dict create north,west {} north,east {} south,west {} south,east {}]
+foreach entry $test_pins {
+  lassign $entry bterm edge
+  set iterm [tile_pin [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 3]
+  if {$iterm == ""} {
+    error "[$bterm getName] reaches no tile pin within three cells"
+  }
+  set box [[$iterm getInst] getBBox]
+  set tile_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set side [expr {$tile_x < $middle_x ? "west" : "east"}]
+  dict lappend test_sides $edge,$side [list [expr {abs($tile_x - $middle_x)}] [$bterm getName] $bterm]
+}
+foreach edge {north south} {
+  set count [llength [dict get $middle_pins $edge]]
+  set next [dict create east [expr {$count / 2 + 1}] west [expr {($count - 1) / 2 + 1}]]
+  set placed 0
+  foreach side {west east} {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    foreach entry [lsort -real -index 0 [lsort -dictionary -index 1 [dict get $test_sides $edge,$side]]] {
+      set offset [dict get $next $side]
+      put_pin [lindex $entry 2] $edge [claim_track $edge [expr {$middle_x + $sign * $offset * $spacing}]]
+      dict set next $side [expr {$offset + 1}]
+      incr placed
+    }
+  }
+  if {$placed} {
+    puts "Placed $placed test pins at the middle of the $edge edge, beside its other pins"
+  }
+}
+
 # Put each symbol, decision and scan bit over or under the tile pin that it feeds or comes from
 set traced 0
 foreach entry $tile_pins {
@@ -137,4 +174,4 @@ foreach entry $tile_pins {
   put_pin $bterm $edge [claim_track $edge [expr {[[$tile getBBox] xMin] + $pin_x}]]
   incr traced
 }
-puts "Placed $traced symbol, decision and scan pins by the tile pins that they reach"
+puts "Placed $traced symbol and decision pins by the tile pins that they reach"

@@ -48,8 +48,10 @@ proc connect_si {inst net} {
 }
 
 # Follow a net through repeaters to the port that it reaches
+# From the middle of the north edge, placement's repair strings many
+# repeaters along the band to the tiles at the row's ends.
 proc reached_port {net} {
-  for {set depth 0} {$depth < 10} {incr depth} {
+  for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
