@@ -41,11 +41,13 @@ name = "shift"
 sdc = ["constraints/mlse_top.sdc"]
 vars = { TIMING_MODE = "shift" }
 
+# The specification times the scan ports in shift only. In func they are in no
+# use and take the whole period, so their bound there is 0 ns outside the top.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
