@@ -45,9 +45,10 @@ set_output_delay {*}$outside -min 0 [get_ports fec_*]
 # Scan
 # Shift gives the chip 2 ns of the 5 ns period outside the top. In func the ports are in no use: scan_en held low
 # keeps scan_in from every register, and scan_out shows the last scan flop of its chain, which the chip does not
-# read. They take the whole period there (0 ps outside), which keeps them constrained, lets the flow, which leaves
-# scan_en free, repair the holds that shift checks from 0 ps, and asks nothing of the chip in func.
-set scan_budget [dict get {func 0 shift 2000} $timing_mode]
+# read. There they take 1 ps outside, the least budget above 0 that sign-off takes, which keeps them constrained,
+# lets the flow, which leaves scan_en free, repair the holds that shift checks from 0 ps, and asks nothing of the
+# chip in func.
+set scan_budget [dict get {func 1 shift 2000} $timing_mode]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -42,12 +42,13 @@ sdc = ["constraints/mlse_top.sdc"]
 vars = { TIMING_MODE = "shift" }
 
 # The specification times the scan ports in shift only. In func they are in no
-# use and take the whole period, so their bound there is 0 ns outside the top.
+# use, and take 1 ps outside the top, the least budget above 0 that sign-off
+# takes.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
