@@ -155,6 +155,30 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS)
 
+# The clock and test pins of each top at the middle of the north edge
+.PHONY: top-check eco1-top-check spares-top-check top-check-fault
+top-check:
+	$(PYTHON) scripts/check_floorplan.py --level top --def build/mlse_top/flow/final.def
+
+eco1-top-check:
+	$(PYTHON) scripts/check_floorplan.py --level top --def build/mlse_top_eco1/flow/final.def
+
+spares-top-check:
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(SPARE_TOP_DEF)
+
+# The same check must fail on a copy of the top with scan_in[0] above tile 0,
+# where release 1.4 placed it
+TOP_CHECK_FAULT = build/checks/top-check-fault
+top-check-fault:
+	@mkdir -p $(TOP_CHECK_FAULT)
+	$(PYTHON) tests/cases/floorplan/moved_pin.py --def build/mlse_top/flow/final.def --pin 'scan_in[0]' --x 9.228 \
+	  --out $(TOP_CHECK_FAULT)/moved.def
+	@if $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_CHECK_FAULT)/moved.def > $(TOP_CHECK_FAULT)/moved.log 2>&1; then \
+	  echo "top-check-fault: FAIL, the top's pin check passed a copy with scan_in[0] above tile 0"; exit 1; fi
+	@grep -q '^FAIL  clock and test pins at the middle' $(TOP_CHECK_FAULT)/moved.log || \
+	  { echo "top-check-fault: FAIL, the copy failed for another reason:"; grep '^FAIL' $(TOP_CHECK_FAULT)/moved.log; exit 1; }
+	@echo "top-check-fault: $$(grep -m1 '^FAIL' $(TOP_CHECK_FAULT)/moved.log)"
+
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tile floorplan and scan check."""
+"""Tile floorplan and scan check, and the top's clock and test pins."""
 
 import argparse
 import math
@@ -23,6 +23,9 @@ ASPECT_TOLERANCE = 0.5
 CLOCK_OFFSET_UM = 0.5
 # The specification's fixed tile outline in um
 OUTLINE_UM = (37.152, 181.440)
+# The top's tiles and its clock and test pins
+TOP_TILES = 16
+TOP_TEST = re.compile(r"^(clk|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 
 class Checks:
@@ -171,13 +174,79 @@ def trace_chain(design, start_net, connections):
             return flops, f"open QN on {name}"
 
 
+def check_top(def_path):
+    """The top's clock and test pins at the middle of the north edge.
+
+    The requirements (Targets, Top outline) put the clock and test pins at the
+    middle of the north edge, and the plan puts the middle of the north band
+    above tiles 7 and 8, under those pins. A pin passes when it stands on the
+    north edge within the span of the two middle tiles.
+    """
+    checks = Checks()
+    print(f"Reading {def_path}", flush=True)
+    design = read_def(def_path)
+    with open(def_path) as handle:
+        text = handle.read()
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    tiles = []
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+mlse_tile\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            tiles.append((int(match.group(2)), match.group(1)))
+    tiles.sort()
+    checks.check("tiles", len(tiles) == TOP_TILES,
+                 f"{len(tiles)} tiles in one row against {TOP_TILES}")
+    if len(tiles) != TOP_TILES:
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1
+    west_name, east_name = tiles[TOP_TILES // 2 - 1][1], tiles[TOP_TILES // 2][1]
+    low = tiles[TOP_TILES // 2 - 1][0]
+    high = tiles[TOP_TILES // 2][0] + round(OUTLINE_UM[0] * units)
+    print(f"INFO  middle of the north edge: {low / units:.3f} to {high / units:.3f} um, "
+          f"above {west_name} and {east_name}", flush=True)
+
+    wanted = [name for name in design["pins"] if TOP_TEST.match(name)]
+    expected = 2 + 2 * TOP_TILES
+    checks.check("clock and test pins", len(wanted) == expected,
+                 f"{len(wanted)} of clk, scan_en, scan_in and scan_out against {expected}")
+    away = []
+    spread = []
+    for name in sorted(wanted):
+        pin = design["pins"][name]
+        if pin is None:
+            away.append((float("inf"), f"{name} unplaced"))
+            continue
+        x, y = pin["x"], pin["y"]
+        spread.append(x)
+        distance = max(low - x, x - high, 0) / units
+        if y < y1 - units * 0.2:
+            away.append((float("inf"), f"{name} not on the north edge (y {y / units:.3f} um)"))
+        elif distance > 0:
+            away.append((distance, f"{name} at x {x / units:.3f} um, {distance:.3f} um outside"))
+    away.sort(key=lambda item: -item[0])
+    checks.check("clock and test pins at the middle of the north edge", not away and spread,
+                 (f"{len(spread)} pins from x {min(spread) / units:.3f} to {max(spread) / units:.3f} um"
+                  if spread else "no pins")
+                 + (f"; {len(away)} away, farthest: {'; '.join(entry for _, entry in away[:5])}" if away else ""))
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the tile")
-    parser.add_argument("--config", required=True, help="the tile's flow settings (config.mk)")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the tile or the top")
+    parser.add_argument("--level", choices=("tile", "top"), default="tile",
+                        help="tile: the tile's floorplan and scan rules; top: the top's clock and test pins")
+    parser.add_argument("--config", help="the tile's flow settings (config.mk), for the tile")
     parser.add_argument("--netlist", help="synthesized netlist; default: SYNTH_NETLIST_FILES of the settings")
     parser.add_argument("--lef", action="append", help="cell LEF, repeatable; default: the platform's for each threshold voltage of the settings")
     args = parser.parse_args()
+    if args.level == "top":
+        return check_top(args.def_path)
+    if not args.config:
+        parser.error("the tile's check needs --config")
     checks = Checks()
 
     print(f"Reading settings {args.config}", flush=True)
