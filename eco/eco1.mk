@@ -37,7 +37,7 @@ ci-function-eco1: eco1-src
 frozen-defs:
 	@cd $(ECO1_ROOT) && md5sum --check eco/eco1/frozen_defs.md5 || \
 	  { echo "frozen-defs: a layout differs from its release's"; exit 1; }
-	@echo "frozen-defs: the tile's and the top's DEFs are release 1.2's, and the ECO's top is release 1.3's"
+	@echo "frozen-defs: the tile's DEF is release 1.2's, and the top's and the ECO's top's are release 1.5's"
 
 # Routed top after the ECO, its added cells in red and registers in blue
 ECO1_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
