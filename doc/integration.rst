@@ -75,11 +75,16 @@ Edge           Pins, from west to east
 =============  ===============================================================
 north, middle  ``rst_n``, ``eq_cfg``, ``clk``, ``eq_valid`` and ``scan_en``,
                from 353.004 to 353.772 um
+north, middle  the scan pins of chains 0 to 7 west of ``rst_n``:
+               ``scan_out[i]`` at 349.932 + 0.384 i um and ``scan_in[i]`` at
+               350.124 + 0.384 i um, so chain 7's pair stands innermost
+north, middle  the scan pins of chains 8 to 15 east of ``scan_en``:
+               ``scan_in[i]`` at 353.964 + 0.384 (i - 8) um and
+               ``scan_out[i]`` at 354.156 + 0.384 (i - 8) um, so chain 8's
+               pair stands innermost
 north          ``eq_data[575:0]``, each bit above the tile pin that it feeds,
                bits 36k to 36k+35 above tile k, from bit 0 at 5.724 um to
                bit 575 at 700.908 um
-north          ``scan_in[i]`` at 9.228 + 44.064 i um and ``scan_out[i]`` at
-               36.300 + 44.064 i um, both above tile i
 south, middle  ``fec_valid`` at 353.388 um
 south          ``fec_data[191:0]``, each bit below the tile pin that makes
                it, bits 12k to 12k+11 below tile k, from bit 0 at 5.532 um to
@@ -88,7 +93,10 @@ whole die      ``VDD`` and ``VSS``, on the M9 straps
 =============  ===============================================================
 
 Place the equalizer's outputs and the FEC's inputs in the same order, so that
-every bit crosses the boundary straight.
+every bit crosses the boundary straight. The clock and test pins stand
+together at the middle of the north edge, from 349.932 to 356.844 um, over the
+channel between tiles 7 and 8, so the chip's clock and test wiring reaches one
+group.
 
 Tile pins
 ~~~~~~~~~
@@ -357,7 +365,8 @@ the test enable of every clock gate, so every flop shifts. The constraints give
 ``scan_in``, ``scan_out`` and ``scan_en`` 2 ns of input and output delay from
 the clock reference in shift, with a BUFx4 driver and a 4 fF load. Capture
 with ``scan_en`` low. Hold ``scan_en`` low in functional operation, where it
-is timed as a constant.
+is timed as a constant. There ``scan_in`` and ``scan_out`` are in no use and
+take 1 ps of input and output delay.
 
 The ASAP7 scan flop (SDFH) has only an inverting output, so every flop on a
 chain inverts and a chain of ``L`` flops inverts ``L`` times. No other inverter

@@ -353,11 +353,15 @@ The top is a strip of about 3.5:1. The sixteen tiles stand in one row with
 plain channels of about 7 um, which hold only wires, repeaters, taps and fill. A
 north band holds the input registers, each above its tile, the clock spine and
 the configuration broadcast. The middle of the band, above tiles 7 and 8 and
-under the clock, reset and scan enable pins, holds the state-metric update,
-the configuration decoder and the reset and scan control. Each chain's scan
-input and output pins stand above its tile. A south band holds the output
-registers. The top routes signals on M1 to M7 (M7 also crosses the tiles) and
-carries power on M8 and M9, reaching the tiles' M6 pins through M7 straps.
+under the clock, reset and test pins, holds the state-metric update, the
+configuration decoder and the reset and scan control. The test pins,
+``scan_en`` and each chain's scan input and output, stand at the middle of the
+north edge beside the clock, as the requirements ask (Targets, Top outline):
+the pins of chains 0 to 7 west of the clock and those of chains 8 to 15 east
+of it, the chains of the tiles nearest the middle innermost. A south band
+holds the output registers. The top routes signals on M1 to M7 (M7 also
+crosses the tiles) and carries power on M8 and M9, reaching the tiles' M6 pins
+through M7 straps.
 
 Sixteen tiles of 37.152 um at a pitch of 44.064 um leave channels of 6.912 um,
 under the limit of 8 um, and a row of 705.1 um. End strips of 3 um and a 1 um
@@ -392,8 +396,15 @@ Ports          Mode        Budget
 eq_*           func        input delay 0 to 355 ps, driven by BUFx4
 fec_*          func        output delay 0 to 400 ps, 4 fF load
 scan_*         shift       input and output delay 0 to 2 ns
+scan_*         func        input and output delay 0 to 1 ps
 clk, rst_n     both        driven by BUFx4; rst_n is asynchronous
 =============  ==========  =================================================
+
+In ``func`` the scan ports are in no use: ``scan_en`` held low keeps
+``scan_in`` from every register, and ``scan_out`` shows the last flop of its
+chain, which the chip does not read. The constraints give them 1 ps outside
+the top there, the least budget above 0 that sign-off takes, which keeps every
+port constrained and asks nothing of the chip.
 
 The port delays count from the mean clock arrival at the top's port registers,
 not from the ``clk`` pin. The top's clock reaches those registers at most 595
