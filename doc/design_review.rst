@@ -20,7 +20,8 @@ showed E6, and its release run showed E7, a fault of the project's own flat
 timing check. The spare cells of release 1.4 were reviewed in the same way
 before their stages were written, which gave SP1 to SP4, and the development
 run of the spare stages (spares-1) showed SP5 to SP7, and the release run of
-release 1.4 showed SP8.
+release 1.4 showed SP8. Reading release 1.4 against the requirements and its
+release run then gave T1 and T2, which release 1.5 mends.
 
 Findings
 --------
@@ -540,6 +541,36 @@ decision of every block with the reference model.
        (release-9) and passed run again with the report named (454.63 mW);
        ``--release`` from a clean clone of the release commit, run after the
        spare tile's had ended, passed with 31 checks (release-9).
+   * - T1
+     - The top's ``scan_in`` and ``scan_out`` pins stood above their tiles
+       along the whole north edge, where the requirements (Targets, Top
+       outline) put the clock and test pins at the middle of the north edge.
+       They had been moved there because ``scan_in`` missed a func budget of
+       400 ps that the project's own constraints gave the scan ports; the
+       specification times them in shift only.
+     - serious
+     - The test pins stand at the middle of the north edge beside ``clk``
+       and ``scan_en`` (specification, Floorplan, Top), and in func the scan
+       ports take 1 ps (Timing, Top ports). The top, the ECO's top and the
+       spare top are laid out again. The new placement let two
+       ``cfg_level`` pins change before the tile's 30 ps, so the flow keeps
+       35 ps of hold margin at the tile ``cfg_level`` pins.
+     - The top's pin check (``make top-check``, ``eco1-top-check``,
+       ``spares-top-check``, steps of ``make signoff``) fails on release
+       1.4's top, 28 of 34 pins away (run top-route-5), and on a copy with
+       ``scan_in[0]`` moved back (``make top-check-fault``); it passes on all
+       three tops of release 1.5, and ``make input-arrivals`` passes on them
+       (release-10).
+   * - T2
+     - ``make signoff`` could start a top's sign-off before its tile's had
+       ended, and the top's levels, power and IR checks then found no tile
+       report; on more cores than release-9's this would fail the frozen
+       and the ECO's top too.
+     - serious
+     - Each top's sign-off step needs its tile's sign-off step.
+     - The order of the sign-off steps in the release run (release-10):
+       each top's sign-off started after its tile's had ended, and all
+       three passed their levels, power and IR checks.
 
 Status of the covers
 --------------------
@@ -575,3 +606,9 @@ views with their read-back, the merged tile check, and the frozen check and
 goals of both spare sign-offs. The faulty copies of SP1's and the spare
 check's covers were run in the development run; the merged tile check's
 faulty case on release-9's layouts.
+
+The covers of T1 and T2 ran on the layouts of release 1.5 in the
+development run (top-route-5) and in its release run (release-10): the
+top's pin check on release 1.4's top, on a faulty copy and on all three tops
+of release 1.5, ``make input-arrivals`` on all three tops, the five
+sign-offs, and the order in which the release run started them.

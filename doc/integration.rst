@@ -6,8 +6,10 @@ sixteen copies of one hardened tile, ``mlse_tile``, in a row. You place the top
 once for each lane, between the lane's feed-forward equalizer to the north and
 its FEC decoder to the south. The ports and their cycle-by-cycle behaviour are
 on the Interface page. The measured figures in these notes come from the
-routed layouts of the release run of release 1.1 (release-6), and those of
-release 1.3's output mapping from its release run (release-8).
+routed layouts of the release run of release 1.1 (release-6), those of
+release 1.3's output mapping from its release run (release-8), and the top's
+pin places, the ECO's chain table and the IR drop from the release run of
+release 1.5 (release-10).
 
 Hand-off views
 --------------
@@ -321,15 +323,16 @@ the levels, because their drops add:
 Level     Limit     VDD              VSS
 ========  ========  ===============  ===============
 tile      0.5 %     0.39 %           0.30 %
-top       2.5 %     1.96 % (13.7     2.12 % (14.8
+top       2.5 %     2.14 % (15.0     2.29 % (16.0
                     mV)              mV)
-together  3 %       2.35 %           2.42 %
+together  3 %       2.53 %           2.59 %
 ========  ========  ===============  ===============
 
-The figures are from the release run (release-6). The top's worst drop on
-both rails lies in the channel between tiles 7 and 8, about 130 um from the
+The figures are those of the hand-off layouts, the spare tile and the spare
+top of release 1.5, from its release run (release-10). The top's worst drop on
+both rails lies in the channel between tiles 7 and 8, about 125 um from the
 south edge, whose rows four pairs of M3 straps feed from the bands. The
-workload draws 454.5 mW in the top with its tiles at TT, 28.0 mW in each
+workload draws 454.7 mW in the top with its tiles at TT, 28.0 mW in each
 tile.
 
 Scan
@@ -418,8 +421,8 @@ View                                     Contents
                                          each corner and stand-alone
                                          constraints, named as for the frozen
                                          top
-``build/views/``                         the tile's views, and release 1.2's
-                                         top, which still builds unchanged
+``build/views/``                         the tile's views, and the top
+                                         without the ECO
 =======================================  =======================================
 
 ``make signoff`` builds both tops, so either can be taken, but only the ECO's
@@ -427,11 +430,13 @@ decodes the mapping packet. Use the ECO's netlist for the chip's LVS and
 simulation with the ECO's GDS.
 
 The ECO adds 20 flops to the top's share of the chains: the code register and
-19 code stages. Each went in ahead of the nearest top scan flop, and all went
-into the shares of chains 7 and 8, in the middle of the row. Every chain keeps
-its output polarity, because each of the two takes an even number. The chain
-table of release 1.3, as the scan shift simulation measured it on the ECO's
-layout of the release run:
+19 code stages. Each goes in ahead of the nearest top scan flop, and all go
+into the shares of chains 7 and 8, in the middle of the row. On the top of
+release 1.5, with the test pins at the middle of the north edge, chain 7 takes
+3 of them and chain 8 takes 17, so both chains' outputs are inverted. The
+chain table of the ECO's top of release 1.5, as the scan shift simulation
+measured it on the layout of the release run (release-10), which the spare top
+keeps:
 
 =================================  =========  ======  ==================
 Chain                              Top flops  Length  Inversions, output
@@ -439,14 +444,14 @@ Chain                              Top flops  Length  Inversions, output
 tile chains 0 and 1                none       2,232   2,232, true
 top 0, 2, 4, 6, 9, 11, 13          59         4,523   4,523, inverted
 top 1, 3, 5, 10, 12, 14, 15        60         4,524   4,524, true
-top 7                              62         4,526   4,526, true
-top 8                              78         4,542   4,542, true
+top 7                              63         4,527   4,527, inverted
+top 8                              77         4,541   4,541, inverted
 =================================  =========  ======  ==================
 
-Chains 7 and 8 are 2 and 18 flops longer than in release 1.2, so a test
-pattern for release 1.2 must be regenerated for them. Every new flop is
-clocked from the ungated clock, as the valid pipeline is, so shifting and
-capture need nothing new.
+Chains 7 and 8 are 3 and 17 flops longer than in the top without the ECO, and
+their outputs inverted, so test patterns for that top must be generated again
+for them. Every new flop is clocked from the ungated clock, as the valid
+pipeline is, so shifting and capture need nothing new.
 
 Release 1.4: spare cells
 ------------------------
@@ -581,21 +586,34 @@ that only some positions need must depend on the position code ``tile_pos``.
 After a change in the tile, generate the tile's models and parasitics again
 and time the top with them.
 
+Release 1.5: test pins at the middle
+------------------------------------
+
+Release 1.5 lays the top out again with ``scan_in`` and ``scan_out`` at the
+middle of the north edge, beside ``clk`` and ``scan_en`` (Top pins), and builds
+the ECO's top and the spare top on it as before. The tile and the spare tile
+are release 1.2's and release 1.4's layouts, and no logic, port or other pin
+changes. Route the sixteen chains' test nets to that one group, so that they
+need not cross the equalizer's data wires along the edge. Chains 7 and 8 of the ECO's
+top change length and output polarity (table above). In functional mode
+``scan_in`` and ``scan_out`` take 1 ps of input and output delay. The top's
+views change with its layout, and the hand-off views are the spare tile's and
+the spare top's (``make spares-views``), as in release 1.4.
+
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in the release run of release 1.2
-(release-7), and the tile, release 1.2's top and the ECO's top give it in
-release 1.3's (release-8). One target of the project's own checks is missed,
-with the same figures at both tops. The tile's models agree with flat timing
-within 10 ps in both modes at SS and FF, except one lane's setup at FF in
-shift, where the model is pessimistic by 10.1 ps. On a few hundred pins a
-check the model is the optimistic side, by up to 6.5 ps on a lane that passes
-ten tiles (hold in shift), 4.2 ps on slots (hold) and 3.1 ps in setup. The
-gap comes from the tile's boundary nets, which a Liberty model can only
-start at the pin: the top times each boundary net to the pin with the pin's
-capacitance lumped, and flat timing times the top's wire and the tile's
-inner wire as one net. Allow that much margin where your own timing of the
-top relies on the models. The top's DRC deck ran on 284 of its 1,420 windows, a sample
-that the sign-off draws, and no marker outside the rules that stock blocks
-break too was found there; the same holds for the ECO's top.
+The tile, the top, the ECO's top, the spare tile and the spare top of release
+1.5 give SIGNOFF PASS in its release run (release-10). One target of the
+project's own checks is missed, with the same worst figures at all three tops.
+The tile's models agree with flat timing within 10 ps in both modes at SS and
+FF, except one lane's setup at FF in shift, where the model is pessimistic by
+10.1 ps. On a few hundred pins a check the model is the optimistic side, by
+up to 6.5 ps on a lane that passes ten tiles (hold in shift), 4.3 ps on slots
+(hold) and 2.8 ps in setup. The gap comes from the tile's boundary nets, which
+a Liberty model can only start at the pin: the top times each boundary net to
+the pin with the pin's capacitance lumped, and flat timing times the top's
+wire and the tile's inner wire as one net. Allow that much margin where your
+own timing of the top relies on the models. Each top's DRC deck ran on 284 of
+its 1,420 windows, a sample that the sign-off draws, and no marker outside the
+rules that stock blocks break too was found there.

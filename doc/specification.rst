@@ -522,9 +522,10 @@ Release 1.3 lets the equalizer's configuration stream choose the code of
 ``fec_data``: level indices, as in release 1.2, or Gray code, as IEEE 802.3
 maps PAM4 (bit 1 the index's bit 1, bit 0 the XOR of its two bits). The
 output mapping packet and its rules are on the Interface page. The change is
-made as an ECO on release 1.2's routed top. Release 1.2's RTL, scripts and
-constraints stay as they are and still build its routed top exactly, and the
-tile, its layout and its views are not touched.
+made as an ECO on the routed top that the same checkout builds without it:
+release 1.2's top in releases 1.3 and 1.4, and from release 1.5 the top with
+its test pins at the middle of the north edge (Floorplan, Top). The frozen RTL
+stays as it is, and the tile, its layout and its views are not touched.
 
 Logic
 ~~~~~
@@ -598,14 +599,21 @@ reset reads the internal reset register's output directly and slows it by
 about 23 ps, and the leaf copies load the clock branch above it by 9 ps, so
 that path has +33.2 ps where the frozen top has +73.1 ps.
 
+On release 1.5's top, with the test pins at the middle of the north edge, the
+same stages add 414 cells (target 500), move, remove or resize none and route
+1,251 nets again; the ECO's top then has +23.4 ps of setup at SS, on the
+configuration broadcast into tile 15 as the top without the ECO, and +9.4 ps
+of hold at FF (run release-10).
+
 Spare cells
 -----------
 
 Release 1.4 adds spare cells to release 1.2's routed tile and release 1.3's
 routed top, so that a fix found after the base masks are cut can be made in
 metal only. They are added as a base-layer change on each routed database. No
-logic, port, pin, clock or scan connection changes, and releases 1.2 and 1.3
-still build to the same DEFs.
+logic, port, pin, clock or scan connection changes. From release 1.5 the spare
+top is built on the ECO's top of release 1.5, and the spare tile is release
+1.4's layout.
 
 Clusters
 ~~~~~~~~
