@@ -70,3 +70,10 @@ release-9,359d8e8,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --r
 release-9,359d8e8,mlse_top_spares,release,33.2,0.0,7.8,,0,1196.6,signoff run --release started beside the tile's: SIGNOFF FAIL power ir levels (no tile report yet at 292 s) goals record; every other check passed
 release-9,359d8e8,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --release again from another clean clone beside the lock: SIGNOFF PASS 29 checks in 1216 s; record compared and passed
 release-9,359d8e8,mlse_top_spares,release,33.2,0.0,7.8,,0,1196.6,signoff run --release after the tile's had ended: SIGNOFF PASS 31 checks in 3722 s; power 454.62 mW
+top-route-5,d511f8d,mlse_top,route,15.3,0.0,5.4,,0,,t2: scan_in and scan_out at the middle of the north edge; flow timing func SS setup and FF hold; input arrivals FAIL (cfg_level 28.3 ps against 30 ps)
+top-route-5,8acd5fe,mlse_top,route,15.8,0.0,8.2,,0,,t3: 35 ps hold margin at the tiles' cfg_level pins; scan ports 1 ps in func; input arrivals pass (cfg_level 64.8 ps); DEF c44afe47
+release-10,f1db0a7,mlse_tile,signoff,7.7,0.0,5.4,,0,4132.6,make signoff of five configurations from a clean clone with --record: SIGNOFF PASS 27 checks; DEF e1226f89 as release 1.2
+release-10,f1db0a7,mlse_top,signoff,23.9,0.0,9.5,,0,1149.7,make signoff of five configurations: SIGNOFF PASS 29 checks; DEF c44afe47; test pins at the middle of the north edge; 454.42 mW
+release-10,f1db0a7,mlse_top_eco1,signoff,23.4,0.0,9.4,,0,1196.3,make signoff of five configurations: SIGNOFF PASS 30 checks; DEF 4e778576; 414 cells added; 1251 nets rerouted; 454.63 mW
+release-10,f1db0a7,mlse_tile_spares,signoff,7.7,0.0,5.4,,0,4165.5,make signoff of five configurations: SIGNOFF PASS 28 checks; DEF 7158a7ad as release 1.4
+release-10,f1db0a7,mlse_top_spares,signoff,23.4,0.0,9.4,,0,1245.7,make signoff of five configurations: SIGNOFF PASS 30 checks; DEF e75c0519; 504 cells added; 36 nets rerouted; 454.66 mW
