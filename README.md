@@ -16,8 +16,8 @@ The routed tile coloured by RTL unit, with its hold buffers in red, is in
 for release 1.0 (`make tile-unit-picture`; the legend's counts are in the CSV
 beside each picture).
 
-**Status: release 1.5 is the design of `f1db0a7` with the figures of its
-release run recorded. It puts the top's test pins at the middle of the north
+**Status: release 1.5 is commit `01fc513`, the design of `f1db0a7` with the
+figures of its release run recorded. It puts the top's test pins at the middle of the north
 edge, as the requirements ask (Targets, Top outline): `scan_in` and
 `scan_out` now stand beside `clk` and `scan_en`, from 349.932 to 356.844 um,
 where release 1.4 had each chain's pair above its tile along the whole edge.
@@ -95,7 +95,7 @@ records are in `runs/`.
 Release 1.0 is commit `45edf7f` (run release-3), release 1.1 commit `4f67789`
 (run release-6), release 1.2 commit `99b5f7a` (run release-7) and release 1.3
 commit `6f32571` (run release-8), release 1.4 commit `359d8e8` (run
-release-9) and release 1.5 the design of `f1db0a7` (run release-10). Releases 1.1, 1.2 and 1.3 have the same tile
+release-9) and release 1.5 commit `01fc513` (run release-10). Releases 1.1, 1.2 and 1.3 have the same tile
 layout (the same DEF), so the tile's sign-off figures are the same; release
 1.2 changes the tile's timing models and the top laid out on them, and
 release 1.3's top is release 1.2's with the ECO's cells added. Release 1.3's
@@ -207,7 +207,8 @@ top's after its tile's had ended; and ran the own checks and hand-off views
 of every top, in 158 minutes (9,503 s) on 15 cores. 48 steps passed;
 the three flat timing checks miss as the pending items say. The new pin
 check passed on all three tops and failed, as it must, on the copy with
-`scan_in[0]` moved back above tile 0.
+`scan_in[0]` moved back above tile 0. The record commit `01fc513` is release
+1.5.
 
 Release 1.4 (run release-9): `make signoff` ran from a clean clone of
 `045e536` with an empty build folder and `SIGNOFF_ARGS=--record`, beside the
