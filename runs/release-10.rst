@@ -144,3 +144,21 @@ The layout pictures in ``doc/images`` (``mlse_top.png``, ``mlse_top_eco1.png``,
 ``mlse_top_spares.png``) were drawn from layouts built from ``f1db0a7`` in the
 working checkout, with the same DEFs as this run's (``make top-routed-picture
 eco1-picture spares-picture``); the spare tile's picture came out unchanged.
+
+The release bars
+----------------
+
+``signoff run --release`` of the hand-off levels ran from another clean clone
+of the record commit ``01fc513`` beside the lock, with an empty build folder.
+The layouts were built there first (``make layout-tile layout-top
+layout-top-eco1 spares-tile spares-tile-views spares-top``, 1,315 s) and came
+out as the five DEFs above. Then, one after the other:
+
+=====================  ======  =======  ========================================
+Configuration          Result  Time     Notes
+=====================  ======  =======  ========================================
+mlse_tile_spares       PASS    1,126 s  29 passed; record 18 of 18
+mlse_top_spares        PASS    4,058 s  31 passed, started after the tile's had
+                                        ended; levels, goals 8 of 8, record 18
+                                        of 18
+=====================  ======  =======  ========================================

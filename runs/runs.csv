@@ -77,3 +77,5 @@ release-10,f1db0a7,mlse_top,signoff,23.9,0.0,9.5,,0,1149.7,make signoff of five 
 release-10,f1db0a7,mlse_top_eco1,signoff,23.4,0.0,9.4,,0,1196.3,make signoff of five configurations: SIGNOFF PASS 30 checks; DEF 4e778576; 414 cells added; 1251 nets rerouted; 454.63 mW
 release-10,f1db0a7,mlse_tile_spares,signoff,7.7,0.0,5.4,,0,4165.5,make signoff of five configurations: SIGNOFF PASS 28 checks; DEF 7158a7ad as release 1.4
 release-10,f1db0a7,mlse_top_spares,signoff,23.4,0.0,9.4,,0,1245.7,make signoff of five configurations: SIGNOFF PASS 30 checks; DEF e75c0519; 504 cells added; 36 nets rerouted; 454.66 mW
+release-10,01fc513,mlse_tile_spares,release,7.7,0.0,5.4,,0,4165.5,signoff run --release from a clean clone beside the lock: SIGNOFF PASS 29 checks in 1126 s; record compared and passed
+release-10,01fc513,mlse_top_spares,release,23.4,0.0,9.4,,0,1245.7,signoff run --release after the tile's had ended: SIGNOFF PASS 31 checks in 4058 s; record compared and passed

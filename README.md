@@ -32,8 +32,11 @@ now starts each top's sign-off only after its tile's has ended (T2). One
 `make signoff` from a clean clone of `f1db0a7` (run release-10, 158
 minutes) built every level and gave SIGNOFF PASS for all five
 configurations: the tile (27 checks), the top (29), the ECO's top (30),
-the spare tile (28) and the spare top (30). `signoff run --release` was not
-run for release 1.5. The hand-off views are the spare tile's and the spare
+the spare tile (28) and the spare top (30). `signoff run --release` from a
+clean clone of `01fc513` beside the lock, after building the layouts there
+again to the same five DEFs, gave SIGNOFF PASS for the spare tile (29 checks)
+and then, after the tile's had ended, for the spare top (31 checks). The
+hand-off views are the spare tile's and the spare
 top's (`make spares-views`). One target of the project's own checks is still
 missed, at every top (flat against model timing).**
 
@@ -115,7 +118,7 @@ top-route-5); release 1.5's hold buffers were not counted by class.
 | Target | Limit | Tile 1.0 | Tile 1.1 to 1.3 | Top 1.0 | Top 1.1 | Top 1.2 (and frozen in 1.3) | Top 1.3 (ECO) | Tile 1.4 and 1.5 (spares) | Top 1.4 (spares) | Top 1.5 (spares, test pins in the middle) |
 |---|---|---|---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 26 checks | PASS, 29 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 28 checks | PASS, 30 checks | PASS, 30 checks |
-| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks; 1.3: PASS, 27 checks | FAIL, record only | PASS, 29 checks | 1.2: PASS, 29 checks; 1.3: PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 31 checks (a first run, started beside the tile's, failed: its power, IR and levels checks found no tile report yet) | not run |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | 1.1: PASS, 27 checks; 1.2: PASS, 27 checks; 1.3: PASS, 27 checks | FAIL, record only | PASS, 29 checks | 1.2: PASS, 29 checks; 1.3: PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 31 checks (a first run, started beside the tile's, failed: its power, IR and levels checks found no tile report yet) | PASS, 31 checks |
 | Throughput | at least 106.25 GBd | 106.37 GBd (workload) | 106.37 GBd | | | | 106.37 GBd in both codes | 106.37 GBd | 106.37 GBd | 106.37 GBd |
 | Latency | at most 28 cycles, fixed | 20 cycles | 20 cycles | | | | 20 cycles in both codes | 20 cycles | 20 cycles | 20 cycles |
 | Setup at SS (FF), 889 ps, 5 % OCV | slack at least 0 | +3.6 ps (+69.6 ps) | +7.7 ps (+68.8 ps) | +10.1 ps (+214.1 ps) | +40.0 ps (+245.2 ps) | +57.6 ps (+245.1 ps) | +33.2 ps (+242.7 ps) | +7.7 ps (+68.8 ps) | +33.2 ps (+242.7 ps) | +23.4 ps (+225.9 ps) |
@@ -208,7 +211,10 @@ of every top, in 158 minutes (9,503 s) on 15 cores. 48 steps passed;
 the three flat timing checks miss as the pending items say. The new pin
 check passed on all three tops and failed, as it must, on the copy with
 `scan_in[0]` moved back above tile 0. The record commit `01fc513` is release
-1.5.
+1.5. `signoff run --release` of the spare tile and then of the spare top from
+a clean clone of `01fc513` beside the lock, with the layouts built there to
+the same five DEFs: SIGNOFF PASS, 29 checks (1,126 s) and 31 checks (4,058 s),
+the records compared and passed.
 
 Release 1.4 (run release-9): `make signoff` ran from a clean clone of
 `045e536` with an empty build folder and `SIGNOFF_ARGS=--record`, beside the
